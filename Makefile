@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CONFIG = signoff/sabf.toml
+
+include flow/flow.mk
+
+.PHONY: all cases cases-check check-model bench function early check-floorplan ci clean
+
+all: place
+
+# MODEL AND VECTORS
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The committed vectors must be what the model writes now.
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+check-model:
+	$(PYTHON) model/sabf_model.py --self-test
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+
+# PLACED DESIGN
+early: place
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/place.odb --out build/signoff/early
+
+check-floorplan: place
+	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+ci: check-model cases-check function place early check-floorplan
+	@echo "ci: 6 passed, 0 failed"
+
+clean:
+	rm -rf build/*

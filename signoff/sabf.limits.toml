@@ -1,0 +1,84 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000                       # ceiling: twice the planned 31,000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 16.666
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.5]
+
+# PORTS
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "line_tready"
+modes = ["func"]
+input_ns = [0.0, 3.75]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "line_*"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# GOALS
+[[goal]]
+figure = "bench_firing_cycles"
+max = 1100

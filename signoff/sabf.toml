@@ -1,0 +1,45 @@
+include = "signoff/sabf.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "cfg_clk"]]
+patience = 4
+
+[files]
+synth = "build/flow/synth/sabf.v"
+odb = "build/flow/final/sabf.odb"
+gds = "build/flow/final/sabf.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/sabf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/sabf_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and scan_mode low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken through its own two-flop synchronizer"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
