@@ -7,7 +7,7 @@ block from. The function behind it is in :doc:`spec`.
 Ports
 -----
 
-The widths are for ``LANES`` = 8.
+The widths are for the built ``LANES`` = 6.
 
 =====================  ====  =====  ========  ===============================================
 port                   dir   width  clock     use
@@ -20,7 +20,7 @@ adc_sample_a           in    12     clk       channel a sample, two's complement
 adc_sample_b           in    12     clk       channel b sample, two's complement
 adc_valid              in    1      clk       sample strobe, high at most every other cycle
 adc_marker             in    1      clk       first sample of a firing, with adc_valid
-line_tdata             out   192    clk       lane l in bits 24l+23 to 24l
+line_tdata             out   144    clk       lane l in bits 24l+23 to 24l
 line_tvalid            out   1      clk       stream valid
 line_tlast             out   1      clk       depth point 511
 line_tuser             out   2      clk       [0] frame's first group, [1] damaged group
@@ -115,17 +115,18 @@ address  name         access   fields                                           
                                (sticky, write 1 to clear); [8] armed, [9] busy (RO)
 0x00C    PORT_STATUS  RW1C/RO  [0] core_error (sticky, write 1 to clear);                  cfg
                                [8] core_in_reset (RO)
-0x010    FIRING       RO       [9:0] ``F`` of the last completed firing;                   core
+0x010    FIRING       RO       [10:0] ``F`` of the last completed firing;                  core
                                [31:16] firings completed since arming, wrapping
 0x014    PERIOD       RO       [15:0] clk cycles between the last two firing completions,  core
                                saturating at 65,535, 0 until two have completed
 0x018    ID           RO       [31:16] 0x5ABF, [7:0] ``LANES``                             cfg
 =======  ===========  =======  ==========================================================  =======
 
-Unlisted fields read 0 and ignore writes. Other addresses of the lower 4 KB read 0, ignore writes and
-answer DECERR. A write of ``N_ECHO`` outside 1 to 496 answers SLVERR and leaves the register as it
-was. ``armed`` is set from arming until the core goes idle after a stop, and ``busy`` while the array
-processes a firing or drains.
+Unlisted fields read 0 and ignore writes, and a write to a read-only register is ignored with OKAY.
+Other addresses of the lower 4 KB read 0, ignore writes and answer DECERR. A write to ``N_ECHO``
+whose whole 32-bit value lies outside 1 to 496 answers SLVERR and leaves the register as it was. A
+core reset clears the ``STATUS`` bits, ``FIRING`` and ``PERIOD``. ``armed`` is set from arming until the core goes idle after a stop, and ``busy`` while the array
+processes a firing or drains, stalled or not.
 
 Pair table
 ~~~~~~~~~~
@@ -134,7 +135,8 @@ Entry ``e`` (0 to ``64 * LANES - 1``) sits at ``0x1000 + 8e``: bits 31 to 0 at t
 63 to 32 at the upper word. A write to a lower word is staged in the register port and answered at
 once. A write to an upper word writes the whole entry, made of that word and the staged lower word,
 and is answered once the entry is in the table. A read reads the addressed half from the table.
-Addresses past the last entry answer DECERR.
+Addresses past the last entry answer DECERR, read 0 and change nothing, and a lower word written
+there is not staged.
 
 Accesses to core resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,14 +156,22 @@ pair-table access and sequencer load in     the load goes first, the access wait
 the same cycle                              cycle as a write to its entry gets the old entry
 write to an entry while running             used from the next load of that entry; an entry of a
                                             firing more than one firing ahead is used by that firing
-lower word written twice before an upper    the last lower word is used
+lower word written twice before an upper    the last lower word is used, whatever entry it was
+                                            addressed to
 status bit set and cleared in one cycle     the bit stays set
 write and read presented in one cycle       the write first
 ``run`` written 0 then 1 quickly            the core finishes, drains, goes idle and then arms
 ``N_ECHO`` written while armed              used from the next arming
 core reset with ``run`` still 1             the core stays idle until ``run`` is written 0 and then 1
-first access after a core reset ends        ordinary response
-first access after a configuration reset    ordinary response; ``CTRL`` and ``N_ECHO`` read defaults
+first access after a core reset ends        ordinary response once ``core_in_reset`` reads 0;
+                                            SLVERR while the synchronizers still hold the core
+first access after a configuration reset    taken at the third or fourth ``cfg_clk`` edge after
+                                            ``cfg_rst_n`` rises; ``CTRL`` and ``N_ECHO`` read
+                                            defaults
+table write under way at a configuration    the transaction is abandoned; whether the entry is
+reset                                       written is free
+window miss in a drain pass                 the lanes run with the entries loaded for the next
+                                            firing, so ``window_miss`` may be set; it is free
 ==========================================  ==========================================================
 
 Throughput
@@ -169,4 +179,4 @@ Throughput
 
 The array takes 1,072 cycles a firing when its input is there, so with the AFE firing every 1,100
 cycles each firing completes 1,100 cycles after the one before, and ``PERIOD`` reads 1,100. A frame of
-1,024 firings takes 1,126,400 cycles (9.39 ms).
+1,376 firings takes 1,513,600 cycles (12.6 ms) at six lanes.

@@ -4,10 +4,10 @@ sabf specification
 ``sabf`` is the receive synthetic-aperture beamformer of the intravascular ultrasound console.
 Each firing of the catheter's 64-element array transmits on one element and receives on two, and the
 AFE interface delivers the two echoes (channels a and b) as 12-bit samples at 60 MS/s. The block
-interpolates both echoes once, forms eight radial lines at a time in eight lanes that share the
+interpolates both echoes once, forms one radial line in each of its ``LANES`` lanes, which share the
 interpolated samples through one short window, accumulates the line sums over the 32 firings of a
-group in the line memory, and streams each finished group on a 192-bit valid/ready stream while the
-first firing of the next group overwrites it.
+group in the line memory, and streams each finished group on a valid/ready stream of ``24 * LANES``
+bits while the first firing of the next group overwrites it. The block is built with six lanes.
 
 The structure follows the beamformer of "Ultrasound Synthetic Aperture Beamformer Architecture Based
 on the Simultaneous Multi-scanning Approach" (section III): a beamformed-data memory, delays shared
@@ -27,8 +27,8 @@ term               meaning
 step               two ``clk`` cycles, phase 0 then phase 1; the array advances one depth point a step
 depth point        ``k``, 0 to 511, the radial sample index of a line
 firing             one transmit with its two receive echoes of ``N_ECHO`` samples each
-frame firing       ``F``, 0 to 1,023, the firing's number in the frame, counted by input capture
-group              32 firings, ``F >> 5``; it forms ``LANES`` lines
+frame firing       ``F``, the firing's number in the frame, counted by input capture
+group              32 firings, number ``F >> 5``; it forms ``LANES`` lines
 pair               one transmit and receive element pair; a lane sums 64 pairs, two a firing
 opening firing     the first firing that a group receives; it streams the previous group
 =================  ===================================================================================
@@ -36,10 +36,22 @@ opening firing     the first firing that a group receives; it streams the previo
 Lane count
 ----------
 
-The RTL takes the lane count as the parameter ``LANES`` (6 to 8 keep the five macros; 8 is built).
-The stream carries ``24 * LANES`` bits, the line memory has ``ceil(24 * LANES / 64)`` macros (3 for
-8 lanes), and the pair table holds ``64 * LANES`` entries. A frame is 32 groups, 1,024 firings and
-``32 * LANES`` lines (256 at 8 lanes).
+The RTL takes the lane count as the parameter ``LANES``. Values 6 to 8 keep the five macros, and the
+block is built with 6, the count that brings the synthesized netlist nearest the planned cell count
+(see :doc:`floorplan`). The stream carries ``24 * LANES`` bits, the line memory has
+``ceil(24 * LANES / 64)`` macros and the pair table holds ``64 * LANES`` entries. A frame of 256
+lines takes ``G = ceil(256 / LANES)`` groups and ``32 * G`` firings.
+
+=====  ============  ===============  ==============  =============
+LANES  stream bits   groups a frame   frame firings   frame time
+=====  ============  ===============  ==============  =============
+6      144           43               1,376           12.6 ms
+7      168           37               1,184           10.9 ms
+8      192           32               1,024           9.4 ms
+=====  ============  ===============  ==============  =============
+
+Lane ``l`` of group ``g`` forms line ``(LANES * g + l) mod 256``. With six lanes the last group of a
+frame forms lines 252 to 255 and then lines 0 and 1 again.
 
 Number formats
 --------------
@@ -60,17 +72,18 @@ Interpolated samples
     with the four-tap cubic Lagrange phases at fractions 0, 1/4, 1/2 and 3/4 of a sample, scaled by
     256:
 
-    =====  ======  =====  =====  =====
-    phase  h[p][0] h[p][1] h[p][2] h[p][3]
-    =====  ======  =====  =====  =====
-    0      0       256    0      0
-    1      -14     210    70     -10
-    2      -16     144    144    -16
-    3      -10     70     210    -14
-    =====  ======  =====  =====  =====
+    =====  =======  =======  =======  =======
+    phase  h[p][0]  h[p][1]  h[p][2]  h[p][3]
+    =====  =======  =======  =======  =======
+    0      0        256      0        0
+    1      -14      210      70       -10
+    2      -16      144      144      -16
+    3      -10      70       210      -14
+    =====  =======  =======  =======  =======
 
-    ``sat14`` clips to -8,192 and 8,191. Phase 0 gives ``4 * x[n]`` exactly. The phases 1 to 3 can
-    saturate on full-scale alternating input (largest magnitude 2,048 x 304 / 64 = 9,728).
+    ``sat14`` clips to -8,192 and 8,191. Phase 0 gives ``4 * x[n]`` exactly. Phases 1 to 3 can clip
+    on full-scale input whose signs follow the taps, up to 2,048 x 320 / 64 = 10,240 in phase 2 for
+    the pattern -, +, +, -. A strictly alternating input reaches 4,608 and does not clip.
 
 Window
     For depth point ``k`` the window holds ``s[4k + i]`` at position ``i``, 0 to 63, for each channel.
@@ -134,11 +147,15 @@ Firing sequence
 Capture
     While the core is armed (see below), every ``adc_marker`` with ``adc_valid`` starts a firing.
     Capture counts every marker, including those it drops, to give the frame firing number ``F``
-    (0 for the first marker after arming, wrapping at 1,024). A firing is accepted when the echo
-    buffer has room for its header and ``N_ECHO`` samples, and then all of it is stored: a header
-    word, then the first ``N_ECHO`` samples from the marker on. A firing without room is dropped
-    whole, sets ``STATUS.overflow`` and marks the next accepted header with the dropped bit.
-    Samples past ``N_ECHO`` before the next marker are ignored and set ``STATUS.framing``.
+    (0 for the first marker after arming, wrapping at ``32 * G``, 1,376 at six lanes). A marker is taken when its header and
+    first sample fit in the echo buffer, and capture then writes a header word and the first
+    ``N_ECHO`` samples from the marker on as they come. A sample that finds the buffer full ends its
+    firing, which is then cut (see below), and sets ``STATUS.overflow``. After an overflow capture
+    takes only a marker at which the buffer has room for the header and all ``N_ECHO`` samples. A
+    firing that is not taken is dropped whole, sets ``STATUS.overflow`` alone and marks the next header
+    with the dropped bit.
+    Samples past ``N_ECHO`` before the next marker are ignored and set ``STATUS.framing``, as does an
+    echo ended early by a marker or by a stop. An overflow cut sets ``STATUS.overflow`` alone.
 
 Echo buffer
     512 words of 32 bits, used as a FIFO.
@@ -146,7 +163,7 @@ Echo buffer
     ======  =================================================================
     word    bits
     ======  =================================================================
-    header  [31] = 1, [10] dropped (a firing was dropped before this one), [9:0] ``F``
+    header  [31] = 1, [11] dropped (a firing was dropped before this one), [10:0] ``F``
     sample  [31] = 0, [23:12] channel b, [11:0] channel a
     ======  =================================================================
 
@@ -161,36 +178,41 @@ Array
 
 Block enable
     One register, set when the next step can run: its sample word is in the echo buffer (or the step
-    is input-free) and, in a firing that streams, the output buffer has room. It enables every
-    datapath register. ``line_tready`` reaches it through logic, so that the lanes stop on the second
-    edge after ``line_tready`` falls, inside the four cycles allowed. Input capture, the output stage,
-    the pair-table loader and the register port do not wait for it.
+    is input-free) and, in a firing that streams, the output stage has room. It enables every
+    datapath register. The output stage holds two words (the output register and a skid register),
+    and ``line_tready`` reaches the enable register through logic, so the lanes advance at most once
+    more after ``line_tready`` falls with both words held, and never later than four cycles after it
+    falls. Input capture, the output stage, the pair-table loader and the register port do not wait
+    for it.
 
 Cut firing
     A firing is cut when a header stands in the echo buffer where a sample word is due (a short echo,
     which sets ``STATUS.framing``), or when the echo buffer is empty and capture has closed the firing
     (run cleared and the AFE silent for 16 cycles). Its remaining steps with ``j < N_ECHO`` then run
-    input-free, and its group is damaged.
+    input-free, and its group is damaged. Capture closes a stopped firing in the 16th consecutive
+    cycle without a sample.
 
 Pair entries
     The sequencer loads each lane's two entries for the expected next firing ``F + 1`` into shadow
     registers during the current firing, tagged with that firing number. At the boundary the header's
     ``F`` is compared with the tag. When they differ (a firing was dropped), the array waits while the
-    16 entries of the header's firing are loaded, before its first step. Loads take priority on the
-    pair table over register-port accesses, and the loader does not wait for the block enable.
+    16 entries of the header's firing are loaded, before its first step. The first firing after
+    arming always loads its entries when its header arrives, so it starts about 20 cycles after its
+    marker and uses table writes made up to then. Loads take priority on the pair table over
+    register-port accesses, and the loader does not wait for the block enable.
 
 Groups
     A firing opens a group when it is the first after arming, when its group number ``F >> 5``
     differs from the previous firing's, when ``F % 32`` is not above the previous firing's, or when its
-    header has the dropped bit and ``F`` follows the previous firing directly (1,024 firings lost).
+    header has the dropped bit and ``F`` follows the previous firing directly (a whole frame lost).
     A group is damaged when it lacks any of its firings 0 to 31 (by number), or when one of them was
     cut.
 
 Streaming
     A group holds data once one of its firings has completed. The opening firing of the next group
     streams it: in each step the old sum goes to the stream and the written value is the
-    contribution alone. After ``run`` clears, a drain pass (512 input-free steps with zero
-    contributions) streams a group that holds data. A group that holds no data is never streamed,
+    contribution alone. After ``run`` clears, a drain pass of ``512 + L`` steps streams a group that
+    holds data. It reads the line memory and writes nothing. A group that holds no data is never streamed,
     so nothing leaves before the first group completes, after a core reset or twice after a drain.
     Every word of a damaged group carries ``line_tuser[1]``, and every word of group 0 carries
     ``line_tuser[0]``.
@@ -203,11 +225,13 @@ Run, stop and restart
 ---------------------
 
 The core is armed when it sees ``run`` rise: it empties the echo buffer, numbers the next marker
-firing 0 of group 0, takes ``N_ECHO`` for the whole run and clears the group state. A rise counts only
+firing 0 of group 0, takes ``N_ECHO`` for the whole run, and clears the group state, ``FIRING`` and
+``PERIOD``. A rise counts only
 after the core has seen ``run`` low since its own reset, so that after a core reset alone software
 must write ``run`` 0 and then 1. ``N_ECHO`` written while armed is used from the next arming.
 
 When ``run`` clears, capture accepts no further marker and finishes the firing that it is writing.
+A marker that arrives meanwhile is not counted and ends that echo.
 The array processes every firing that capture accepted, then drains a group that holds data, then
 goes idle. A rise of ``run`` before the drain ends arms the core once it is idle.
 
@@ -239,18 +263,29 @@ either reset ends gets the ordinary response.
 Errors and recovery
 -------------------
 
-==============  ========================================  ==========================================
-status bit      cause                                     outcome and recovery
-==============  ========================================  ==========================================
-overflow        a firing without room in the echo buffer  dropped whole; its group is damaged; later
-                                                          groups keep their numbers
-framing         samples past ``N_ECHO``, or an echo cut   extra samples ignored; a cut firing runs
-                short by the next marker or by a stop     input-free to its end; its group damaged
-window_miss     an active pair's index outside 0 to 63    that product reads a zero sample
-missing         a group damaged for any reason            its words carry ``line_tuser[1]``
-core_error      a register-port access to a core          SLVERR, no side effect
-                resource while the core is in reset
-==============  ========================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - status bit
+     - cause
+     - outcome and recovery
+   * - overflow
+     - a sample that finds the echo buffer full, or a firing without room after an overflow
+     - the firing is cut or dropped whole; its group is damaged; later firings keep their numbers
+   * - framing
+     - samples past ``N_ECHO``, or an echo ended early by the next marker or by a stop
+     - extra samples are ignored; a cut firing runs input-free to its end and its group is damaged
+   * - window_miss
+     - an active pair's index outside 0 to 63
+     - that product reads a zero sample
+   * - missing
+     - damage found: a gap in the firing numbers at a firing start, a cut, or a group closed without
+       its firing 31
+     - the group's words carry ``line_tuser[1]``
+   * - core_error (``PORT_STATUS``)
+     - a register-port access to a core resource while the core is in reset
+     - SLVERR, no side effect
 
 Every bit is sticky and cleared by writing 1. A bit that is set and cleared in the same cycle stays
 set.
@@ -279,7 +314,7 @@ at the next edge.
 instance            macro                               use
 ==================  ==================================  ===================================
 u_echo_buffer       RM_IHPSG13_1P_512x32_c2_bm_bist     echo FIFO
-u_line_memory_0..2  RM_IHPSG13_1P_512x64_c2_bm_bist     192-bit line sums by depth point
+u_line_memory_0..2  RM_IHPSG13_1P_512x64_c2_bm_bist     line sums by depth point
 u_pair_table        RM_IHPSG13_1P_512x64_c2_bm_bist     pair entries
 ==================  ==================================  ===================================
 

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import sys
 
-LANES = 8
+LANES = 6
+FRAME_LINES = 256
 DEPTH = 512
 WINDOW = 64
 GROUP_FIRINGS = 32
-FRAME_FIRINGS = 1024
+FRAME_GROUPS = -(-FRAME_LINES // LANES)
+FRAME_FIRINGS = GROUP_FIRINGS * FRAME_GROUPS
 PAIRS_PER_LANE = 64
 TABLE_ENTRIES = PAIRS_PER_LANE * LANES
 N_ECHO_MIN = 1
@@ -228,9 +230,13 @@ def run_epoch(firings, drain):
     return streamed, misses
 
 
-def stored_samples(delivered, n_echo):
-    """Samples that capture stores from a firing's delivered samples, and whether it was cut short."""
-    return delivered[:n_echo], len(delivered) < n_echo
+def stored_samples(delivered, n_echo, closed_at=None):
+    """Samples that capture stores from a firing's delivered samples, and whether it was cut short.
+
+    closed_at is the number of samples delivered before capture closed the firing after a stop.
+    """
+    stored = delivered[:n_echo] if closed_at is None else delivered[:min(n_echo, closed_at)]
+    return stored, len(stored) < n_echo
 
 
 # SAMPLE SOURCE SHARED WITH THE TESTBENCH
@@ -324,6 +330,19 @@ def self_test():
     check("empty group damaged", group.user(), 3)
     group.present = set(range(GROUP_FIRINGS))
     check("complete group 0", group.user(), 1)
+
+    check("frame firings", (FRAME_GROUPS, FRAME_FIRINGS, TABLE_ENTRIES), (43, 1376, 384))
+    check("firing number wraps", Firing(FRAME_FIRINGS + 3, [], {}).number, 3)
+    last = Firing(FRAME_FIRINGS - 1, [], {})
+    check("last group of the frame", last.number >> 5, 42)
+    check("wrap opens group 0", opens_group(last.number, Firing(0, [], {})), True)
+    check("next firing stays in its group", opens_group(32, Firing(33, [], {})), False)
+    check("lower number opens a group", opens_group(40, Firing(35, [], {})), True)
+    check("whole frame lost", opens_group(40, Firing(41, [], {}, dropped_before=True)), True)
+    check("frame lost across the wrap", opens_group(last.number, Firing(0, [], {}, dropped_before=True)), True)
+    check("gap in the same group", opens_group(40, Firing(45, [], {}, dropped_before=True)), False)
+    check("stored at the close", stored_samples(list(range(10)), 8, closed_at=5), ([0, 1, 2, 3, 4], True))
+    check("close after the echo", stored_samples(list(range(10)), 8, closed_at=9), (list(range(8)), False))
 
     check("mix32", mix32(1), 0x514E28B7)
     check("square samples", [shot_sample(0, MODE_SQUARE, n)[0] for n in range(5)],

@@ -1,6 +1,6 @@
 // Receive synthetic-aperture beamformer block.
 module sabf #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                 clk,
   input  logic                 cfg_clk,
@@ -36,15 +36,20 @@ module sabf #(
   output logic [31:0]          axi_rdata,
   output logic [1:0]           axi_rresp,
 
-  input  logic                 scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                 scan_en,             // used once the chains are stitched
   input  logic                 scan_mode,
   input  logic [7:0]           scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]           scan_out
 );
 
   localparam int INDEX_BITS = $clog2(64 * LANES);
+  localparam int FRAME_FIRINGS = 32 * ((256 + LANES - 1) / LANES);   // 256 lines a frame
 
-  logic                        core_reset_n;
+  /* verilator lint_off SYNCASYNCNET */
+  logic                        core_reset_n;        // also sampled by the assertions
+  /* verilator lint_on SYNCASYNCNET */
   logic                        cfg_reset_n;
 
   logic                        core_run;
@@ -79,16 +84,18 @@ module sabf #(
 
   logic                        pop;
   logic                        head_valid;
-  logic [31:0]                 head_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]                 head_word;           // bits 30:24 are always 0
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                        head_valid_next;
   logic                        fifo_empty;
 
   logic                        load_invalidate;
   logic                        load_start;
-  logic [9:0]                  load_firing;
+  logic [10:0]                 load_firing;
   logic                        load_busy;
   logic                        load_valid;
-  logic [9:0]                  load_tag;
+  logic [10:0]                 load_tag;
   logic [2*LANES-1:0]          shadow_write;
   logic [64:0]                 shadow_data;
 
@@ -126,8 +133,10 @@ module sabf #(
   logic                        line_enable;
   logic                        line_write;
   logic [8:0]                  line_address;
-  logic [191:0]                line_write_data;
-  logic [191:0]                line_read_data;
+  logic [24*LANES-1:0]         line_write_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [191:0]                line_read_data;      // bits above the last lane are not used
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                        table_enable;
   logic                        table_macro_write;
   logic [8:0]                  table_address;
@@ -193,7 +202,7 @@ module sabf #(
   );
 
   // INPUT CAPTURE AND ECHO BUFFER
-  sabf_input_capture u_input_capture (
+  sabf_input_capture #(.FRAME_FIRINGS(FRAME_FIRINGS)) u_input_capture (
     .clk            (clk),
     .core_reset_n   (core_reset_n),
     .adc_sample_a   (adc_sample_a),
@@ -246,7 +255,7 @@ module sabf #(
   );
 
   // SEQUENCER
-  sabf_sequencer u_sequencer (
+  sabf_sequencer #(.FRAME_FIRINGS(FRAME_FIRINGS)) u_sequencer (
     .clk               (clk),
     .core_reset_n      (core_reset_n),
     .core_run          (core_run),
@@ -267,8 +276,8 @@ module sabf #(
     .echo_length       (echo_length),
     .head_valid        (head_valid),
     .head_is_header    (head_word[31]),
-    .head_dropped      (head_word[10]),
-    .head_firing       (head_word[9:0]),
+    .head_dropped      (head_word[11]),
+    .head_firing       (head_word[10:0]),
     .head_valid_next   (head_valid_next),
     .fifo_empty        (fifo_empty),
     .pop               (pop),
@@ -392,9 +401,10 @@ module sabf #(
     .memory_write      (line_write),
     .memory_address    (line_address),
     .memory_write_data (line_write_data),
-    .memory_read_data  (line_read_data)
+    .memory_read_data  (line_read_data[24*LANES-1:0])
   );
 
+  // Lane counts 6 to 8 all take three macros. The bits above the last lane are written as zeros.
   sabf_sram_512x64 u_line_memory_0 (
     .clk        (clk),
     .enable     (line_enable),
@@ -418,7 +428,7 @@ module sabf #(
     .enable     (line_enable),
     .write      (line_write),
     .address    (line_address),
-    .write_data (line_write_data[191:128]),
+    .write_data (64'(line_write_data[24*LANES-1:128])),
     .read_data  (line_read_data[191:128])
   );
 

@@ -1,6 +1,6 @@
 // Clock-domain half of the register port, holding every cfg_clk signal registered once on clk.
 module sabf_crossing_bank #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                               clk,
   input  logic                               core_reset_n,

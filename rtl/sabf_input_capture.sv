@@ -1,5 +1,7 @@
 // ADC input registers, marker count and the echo words written into the echo buffer.
-module sabf_input_capture (
+module sabf_input_capture #(
+  parameter int FRAME_FIRINGS = 1376
+) (
   input  logic        clk,
   input  logic        core_reset_n,
 
@@ -25,11 +27,13 @@ module sabf_input_capture (
   output logic        framing_event
 );
 
+  localparam logic [10:0] LAST_FIRING = 11'(FRAME_FIRINGS - 1);
+
   logic [11:0] sample_a;
   logic [11:0] sample_b;
   logic        valid;
   logic        marker;
-  logic [9:0]  firing_number;
+  logic [10:0] firing_number;
   logic        dropped;
   logic [8:0]  sample_count;
   logic [3:0]  silence;
@@ -79,7 +83,7 @@ module sabf_input_capture (
 
   assign write_header = accept_marker;
   assign write_sample = accept_marker | store_sample;
-  assign header_word = {1'b1, 20'd0, dropped, firing_number};
+  assign header_word = {1'b1, 19'd0, dropped, firing_number};
   assign sample_word = {8'd0, sample_b, sample_a};
   assign capture_open = capture_active & ~echo_full;
   assign overflow_event = drop_marker | overflow_cut;
@@ -90,13 +94,13 @@ module sabf_input_capture (
   // FIRING NUMBER
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      firing_number <= 10'd0;
+      firing_number <= 11'd0;
       dropped <= 1'b0;
     end else if (arm) begin
-      firing_number <= 10'd0;
+      firing_number <= 11'd0;
       dropped <= 1'b0;
     end else if (marker_seen & accepting) begin
-      firing_number <= firing_number + 10'd1;
+      firing_number <= (firing_number == LAST_FIRING) ? 11'd0 : firing_number + 11'd1;
       dropped <= drop_marker;
     end
   end

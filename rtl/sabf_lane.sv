@@ -82,14 +82,15 @@ module sabf_lane (
 
   // INDEX AND APERTURE
   // An inactive pair or a window miss gets weight zero, which makes its product zero.
+  // The miss is registered with the index, so the status bit is set one stage later.
   assign in_range = delay_head[33:28] == 6'd0;
   assign active = depth >= aperture_head;
-  assign window_miss = active & ~in_range;
 
   always_ff @(posedge clk) begin
     if (stage_enable[0]) begin
       read_index <= delay_head[27:22];
       index_weight <= (active & in_range) ? weight_head : 10'd0;
+      window_miss <= active & ~in_range;
     end
   end
 

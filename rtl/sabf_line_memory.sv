@@ -1,6 +1,6 @@
 // Line memory read-modify-write of one depth point a step, and the old sums for the stream.
 module sabf_line_memory #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                   clk,
   input  logic                   core_reset_n,
@@ -19,13 +19,13 @@ module sabf_line_memory #(
   output logic                   memory_enable,
   output logic                   memory_write,
   output logic [8:0]             memory_address,
-  output logic [191:0]           memory_write_data,
-  input  logic [191:0]           memory_read_data
+  output logic [24*LANES-1:0]    memory_write_data,
+  input  logic [24*LANES-1:0]    memory_read_data
 );
 
   logic [8:0]               read_depth;
   logic [8:0]               write_depth;
-  logic [191:0]             read_word;
+  logic [24*LANES-1:0]      read_word;
   logic [LANES-1:0][23:0]   new_sum;
 
   function automatic logic [23:0] saturate(input logic signed [24:0] value);
@@ -105,11 +105,11 @@ module sabf_line_memory #(
 
   always_ff @(posedge clk) begin
     if (write_issue) begin
-      memory_write_data <= 192'(new_sum);
+      memory_write_data <= new_sum;
     end
   end
 
-  assign stream_data = read_word[24*LANES-1:0];
+  assign stream_data = read_word;
   assign stream_last = write_depth == 9'd511;
 
 endmodule

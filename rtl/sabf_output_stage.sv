@@ -1,6 +1,6 @@
 // Line stream output register with one skid register behind it.
 module sabf_output_stage #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                 clk,
   input  logic                 core_reset_n,

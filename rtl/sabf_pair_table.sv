@@ -1,6 +1,6 @@
 // Pair table access: shadow loads for the lanes and register-port reads and writes.
 module sabf_pair_table #(
-  parameter int LANES = 8,
+  parameter int LANES = 6,
   parameter int INDEX_BITS = $clog2(64 * LANES)
 ) (
   input  logic                   clk,
@@ -8,10 +8,10 @@ module sabf_pair_table #(
 
   input  logic                   load_invalidate,
   input  logic                   load_start,
-  input  logic [9:0]             load_firing,
+  input  logic [10:0]            load_firing,
   output logic                   load_busy,
   output logic                   load_valid,
-  output logic [9:0]             load_tag,
+  output logic [10:0]            load_tag,
   output logic [2*LANES-1:0]     shadow_write,
   output logic [64:0]            shadow_data,
 
@@ -72,7 +72,7 @@ module sabf_pair_table #(
     if (!core_reset_n) begin
       load_busy <= 1'b0;
       load_valid <= 1'b0;
-      load_tag <= 10'd0;
+      load_tag <= 11'd0;
     end else if (load_start) begin
       load_busy <= 1'b1;
       load_valid <= 1'b1;

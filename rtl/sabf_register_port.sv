@@ -1,6 +1,6 @@
 // AXI4-Lite register port on cfg_clk, with the pair-table window and the crossing to clk.
 module sabf_register_port #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        cfg_clk,
   /* verilator lint_off SYNCASYNCNET */
@@ -11,10 +11,12 @@ module sabf_register_port #(
   input  logic        axi_awvalid,
   output logic        axi_awready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [12:0] axi_awaddr,
+  input  logic [12:0] axi_awaddr,          // bits 1:0 ignored
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        axi_wvalid,
   output logic        axi_wready,
   input  logic [31:0] axi_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  axi_wstrb,           // every write is a whole word
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        axi_bvalid,
@@ -23,7 +25,7 @@ module sabf_register_port #(
   input  logic        axi_arvalid,
   output logic        axi_arready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [12:0] axi_araddr,
+  input  logic [12:0] axi_araddr,          // bits 1:0 ignored
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        axi_rvalid,
   input  logic        axi_rready,
@@ -43,7 +45,7 @@ module sabf_register_port #(
   input  logic        core_armed,
   input  logic        core_busy,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] core_firing,         // bits 15:10 read 0
+  input  logic [31:0] core_firing,         // bits 15:11 read 0
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0] core_period
 );
@@ -100,7 +102,7 @@ module sabf_register_port #(
   logic [3:0]  status_view;
   logic        armed_view;
   logic        busy_view;
-  logic [9:0]  firing_number_view;
+  logic [10:0] firing_number_view;
   logic [15:0] firing_count_view;
   logic [15:0] period_view;
 
@@ -182,7 +184,7 @@ module sabf_register_port #(
       register_data[8] = core_in_reset;
     end
     if (select_firing) begin
-      register_data[9:0] = firing_number_view;
+      register_data[10:0] = firing_number_view;
       register_data[31:16] = firing_count_view;
     end
     if (select_period)
@@ -317,7 +319,7 @@ module sabf_register_port #(
       status_view <= core_status;
       armed_view <= core_armed;
       busy_view <= core_busy;
-      firing_number_view <= core_firing[9:0];
+      firing_number_view <= core_firing[10:0];
       firing_count_view <= core_firing[31:16];
       period_view <= core_period;
     end

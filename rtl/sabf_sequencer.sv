@@ -1,5 +1,7 @@
 // Firing sequencer: arming, firing and group state, block enable, step timing and status.
-module sabf_sequencer (
+module sabf_sequencer #(
+  parameter int FRAME_FIRINGS = 1376
+) (
   input  logic        clk,
   input  logic        core_reset_n,
 
@@ -24,17 +26,17 @@ module sabf_sequencer (
   input  logic        head_valid,
   input  logic        head_is_header,
   input  logic        head_dropped,
-  input  logic [9:0]  head_firing,
+  input  logic [10:0] head_firing,
   input  logic        head_valid_next,
   input  logic        fifo_empty,
   output logic        pop,
 
   input  logic        load_busy,
   input  logic        load_valid,
-  input  logic [9:0]  load_tag,
+  input  logic [10:0] load_tag,
   output logic        load_invalidate,
   output logic        load_start,
-  output logic [9:0]  load_firing,
+  output logic [10:0] load_firing,
 
   output logic        phase,
   output logic        array_advance,
@@ -64,6 +66,7 @@ module sabf_sequencer (
   localparam int LAST_STEP = STEPS - 1;
   localparam int INDEX_START = 19;
   localparam int INDEX_END = INDEX_START + 512;
+  localparam logic [10:0] LAST_FIRING = 11'(FRAME_FIRINGS - 1);
 
   logic        armed;
   logic        advance;
@@ -75,15 +78,15 @@ module sabf_sequencer (
   logic [9:0]  step;
   logic [7:0]  stage_valid;
   logic        next_valid;
-  logic [9:0]  next_firing;
+  logic [10:0] next_firing;
   logic        next_dropped;
-  logic [9:0]  current_firing;
+  logic [10:0] current_firing;
   logic        first_firing;
   logic        group_has_data;
   logic        group_damaged;
   logic [3:0]  status;
   logic [15:0] firing_count;
-  logic [9:0]  last_firing;
+  logic [10:0] last_firing;
   logic [15:0] period;
   logic [15:0] period_count;
   logic        period_started;
@@ -105,6 +108,8 @@ module sabf_sequencer (
   logic        start_drain;
   logic        start;
   logic        reload;
+  logic [10:0] firing_after_next;
+  logic [10:0] firing_after_current;
   logic        opening_next;
   logic        closing_damaged;
   logic        gap;
@@ -207,13 +212,16 @@ module sabf_sequencer (
 
   assign load_invalidate = arm;
   assign load_start = start_firing | reload;
-  assign load_firing = start_firing ? next_firing + 10'd1 : next_firing;
+  assign load_firing = start_firing ? firing_after_next : next_firing;
 
   // GROUPS
+  // Firing numbers follow one another modulo the frame length.
+  assign firing_after_next = (next_firing == LAST_FIRING) ? 11'd0 : next_firing + 11'd1;
+  assign firing_after_current = (current_firing == LAST_FIRING) ? 11'd0 : current_firing + 11'd1;
   assign opening_next = first_firing
-                      | (next_firing[9:5] != current_firing[9:5])
+                      | (next_firing[10:5] != current_firing[10:5])
                       | (next_firing[4:0] <= current_firing[4:0])
-                      | (next_dropped & (next_firing == current_firing + 10'd1));
+                      | (next_dropped & (next_firing == firing_after_current));
   assign closing_damaged = group_damaged | (current_firing[4:0] != 5'd31);
   assign gap = opening_next ? (next_firing[4:0] != 5'd0) : (next_firing[4:0] != current_firing[4:0] + 5'd1);
   assign missing_set = (start_firing & gap)
@@ -243,7 +251,7 @@ module sabf_sequencer (
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      current_firing <= 10'd0;
+      current_firing <= 11'd0;
       first_firing <= 1'b0;
     end else if (arm) begin
       first_firing <= 1'b1;
@@ -284,7 +292,7 @@ module sabf_sequencer (
     if (!core_reset_n) begin
       stream_user <= 2'd0;
     end else if (start_drain | (start_firing & opening_next)) begin
-      stream_user <= {closing_damaged, current_firing[9:5] == 5'd0};
+      stream_user <= {closing_damaged, current_firing[10:5] == 6'd0};
     end
   end
 
@@ -375,7 +383,7 @@ module sabf_sequencer (
     end else begin
       status[0] <= (status[0] & ~core_status_clear[0]) | overflow_event;
       status[1] <= (status[1] & ~core_status_clear[1]) | framing_event;
-      status[2] <= (status[2] & ~core_status_clear[2]) | (lane_enable[0] & window_miss);
+      status[2] <= (status[2] & ~core_status_clear[2]) | (lane_enable[1] & window_miss);
       status[3] <= (status[3] & ~core_status_clear[3]) | missing_set;
     end
   end
@@ -384,12 +392,12 @@ module sabf_sequencer (
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       firing_count <= 16'd0;
-      last_firing <= 10'd0;
+      last_firing <= 11'd0;
       period <= 16'd0;
       period_started <= 1'b0;
     end else if (arm) begin
       firing_count <= 16'd0;
-      last_firing <= 10'd0;
+      last_firing <= 11'd0;
       period <= 16'd0;
       period_started <= 1'b0;
     end else if (record) begin
@@ -415,7 +423,7 @@ module sabf_sequencer (
   assign core_status = status;
   assign core_armed = armed;
   assign core_busy = running;
-  assign core_firing = {firing_count, 6'd0, last_firing};
+  assign core_firing = {firing_count, 5'd0, last_firing};
   assign core_period = period;
 
   // ASSERTIONS

@@ -1,6 +1,6 @@
 // Two-channel window of 64 interpolated samples with one registered read port per lane.
 module sabf_window #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                   clk,
   input  logic                   shift_a,

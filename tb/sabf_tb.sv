@@ -13,8 +13,15 @@ module sabf_tb;
   localparam logic [12:0] PERIOD = 13'h014;
   localparam logic [12:0] ID = 13'h018;
   localparam logic [12:0] TABLE_BASE = 13'h1000;
-  localparam logic [31:0] ID_VALUE = 32'h5ABF_0008;
   localparam int N_ECHO_DEFAULT = 480;
+
+  // LANE COUNT OF THE BUILT DESIGN
+  localparam int LANES = 6;
+  localparam int WIDTH = 24 * LANES;
+  localparam int TABLE_ENTRIES = 64 * LANES;
+  localparam int FRAME_FIRINGS = 32 * ((256 + LANES - 1) / LANES);
+  localparam logic [12:0] TABLE_END = TABLE_BASE + 13'(8 * TABLE_ENTRIES);
+  localparam logic [31:0] ID_VALUE = {16'h5ABF, 8'h00, 8'(LANES)};
 
   localparam int OVERFLOW_BIT = 0;
   localparam int FRAMING_BIT = 1;
@@ -36,10 +43,10 @@ module sabf_tb;
   localparam int MAX_GROUPS = 8;
   localparam int MAX_TABLE = 1024;
   localparam int DEPTH = 512;
-  localparam int LANES = 8;
   localparam logic [31:0] GOLDEN = 32'h9E37_79B9;
   localparam int FIRING_PERIOD = 1100;
   localparam int AXI_TIMEOUT = 4000;  // cfg_clk cycles
+  localparam int AFTER_ARMING = 16'hFFFF;  // table record tag
 
   localparam int TREADY_HIGH = 0;
   localparam int TREADY_LOW = 1;
@@ -55,7 +62,7 @@ module sabf_tb;
   logic [11:0] adc_sample_b;
   logic adc_valid;
   logic adc_marker;
-  logic [191:0] line_tdata;
+  logic [WIDTH-1:0] line_tdata;
   logic line_tvalid;
   logic line_tlast;
   logic [1:0] line_tuser;
@@ -187,7 +194,7 @@ module sabf_tb;
   int table_entry [MAX_TABLE];
   logic [63:0] table_value [MAX_TABLE];
   int table_tag [MAX_TABLE];
-  logic [63:0] table_current [DEPTH];
+  logic [63:0] table_current [TABLE_ENTRIES];
   bit table_writer_done = 1'b0;
 
   int shot_total = 0;
@@ -197,15 +204,19 @@ module sabf_tb;
   bit shot_sync [MAX_SHOTS];
   bit shot_jitter [MAX_SHOTS];
   longint shot_gap [MAX_SHOTS];
+  int shot_repeat [MAX_SHOTS];  // markers sent with this echo
+  int shot_pause_at [MAX_SHOTS][2];  // sample that a pause comes before
+  int shot_pause_cycles [MAX_SHOTS][2];
 
   int group_total = 0;
   logic [1:0] group_user [MAX_GROUPS];
   bit group_check [MAX_GROUPS];
   bit group_cut [MAX_GROUPS];
   int group_base [MAX_GROUPS];
-  logic [191:0] expected_word [MAX_GROUPS * DEPTH];
+  logic [WIDTH-1:0] expected_word [MAX_GROUPS * DEPTH];
 
   int stage_entry;
+  int stage_other_entry;
   logic [31:0] stage_first_lower;
   logic [31:0] stage_second_lower;
   logic [31:0] stage_upper;
@@ -234,17 +245,26 @@ module sabf_tb;
         end
         8'h02: begin
           table_value[table_total] = records[i][63:0];
-          table_entry[table_total] = int'(records[i][72:64]);
+          table_entry[table_total] = int'(records[i][79:64]);
           table_tag[table_total] = int'(records[i][111:96]);
+          if (table_entry[table_total] >= TABLE_ENTRIES) begin
+            fail($sformatf("%s: record %0d writes entry %0d of %0d", path, i, table_entry[table_total],
+                           TABLE_ENTRIES));
+          end
           table_total++;
         end
         8'h03: begin
           shot_key[shot_total] = records[i][31:0];
           shot_mode[shot_total] = records[i][35:32];
-          shot_count[shot_total] = int'(records[i][45:36]);
+          shot_count[shot_total] = int'(records[i][47:36]);
           shot_sync[shot_total] = records[i][48];
           shot_jitter[shot_total] = records[i][49];
-          shot_gap[shot_total] = longint'(records[i][95:64]);
+          shot_gap[shot_total] = longint'(records[i][79:64]);
+          shot_repeat[shot_total] = int'(records[i][95:80]);
+          for (int pause = 0; pause < 2; pause++) begin
+            shot_pause_at[shot_total][pause] = int'(records[i][96 + 32 * pause +: 16]);
+            shot_pause_cycles[shot_total][pause] = int'(records[i][112 + 32 * pause +: 16]);
+          end
           shot_total++;
         end
         8'h04: begin
@@ -255,14 +275,18 @@ module sabf_tb;
           group_total++;
         end
         8'h05: begin
-          expected_word[words] = records[i][191:0];
+          expected_word[words] = records[i][WIDTH-1:0];
+          if (records[i][215:WIDTH] != '0) begin
+            fail($sformatf("%s: record %0d is wider than %0d lanes", path, i, LANES));
+          end
           words++;
         end
         8'h06: begin
           stage_first_lower = records[i][31:0];
           stage_second_lower = records[i][63:32];
           stage_upper = records[i][95:64];
-          stage_entry = int'(records[i][104:96]);
+          stage_entry = int'(records[i][111:96]);
+          stage_other_entry = int'(records[i][127:112]);
         end
         default: begin
           fail($sformatf("%s: record %0d has no known type", path, i));
@@ -338,7 +362,9 @@ module sabf_tb;
     int shot;
     int sample;
     int spacing;
+    int repeats_left;
     bit active;
+    longint marker_cycle;
     longint next_marker;
     logic [23:0] value;
     logic [31:0] jitter_random;
@@ -350,7 +376,9 @@ module sabf_tb;
     shot = 0;
     sample = 0;
     spacing = 0;
+    repeats_left = 0;
     active = 1'b0;
+    marker_cycle = 0;
     next_marker = 0;
     jitter_random = '0;
     wait (case_loaded);
@@ -362,8 +390,12 @@ module sabf_tb;
         sample = 0;
         spacing = 0;
         jitter_random = mix32(shot_key[shot] ^ 32'h5BD1_E995);
-        shot_start_cycle[shot] = cycle;
-        shots_started = shot + 1;
+        marker_cycle = cycle;
+        if (repeats_left == 0) begin
+          repeats_left = shot_repeat[shot] > 1 ? shot_repeat[shot] : 1;
+          shot_start_cycle[shot] = cycle;
+          shots_started = shot + 1;
+        end
       end
       if (active && spacing == 0) begin
         value = shot_sample(shot_key[shot], shot_mode[shot], sample);
@@ -377,11 +409,19 @@ module sabf_tb;
           jitter_random = mix32(jitter_random);
           spacing += int'(jitter_random[0]);
         end
+        for (int pause = 0; pause < 2; pause++) begin
+          if (shot_pause_cycles[shot][pause] > 0 && sample == shot_pause_at[shot][pause]) begin
+            spacing += shot_pause_cycles[shot][pause];
+          end
+        end
         if (sample == shot_count[shot]) begin
           active = 1'b0;
-          next_marker = shot_start_cycle[shot] + shot_gap[shot];
-          shot++;
-          shots_done = shot;
+          next_marker = marker_cycle + shot_gap[shot];
+          repeats_left--;
+          if (repeats_left == 0) begin
+            shot++;
+            shots_done = shot;
+          end
         end
       end else begin
         if (active) begin
@@ -420,12 +460,18 @@ module sabf_tb;
   int burst_left = 0;
   bit burst_level = 1'b1;
   logic [31:0] tready_random = 32'h1234_5678;
+  bit pause_after_word [DEPTH];  // line_tready falls for pause_cycles after these words move
+  int pause_cycles = 7;
+  int pause_left = 0;
 
   always @(negedge clk) begin
     tready_random = tready_random ^ (tready_random << 13);
     tready_random = tready_random ^ (tready_random >> 17);
     tready_random = tready_random ^ (tready_random << 5);
-    case (tready_mode)
+    if (pause_left > 0) begin
+      line_tready = 1'b0;
+      pause_left--;
+    end else case (tready_mode)
       TREADY_LOW: line_tready = 1'b0;
       TREADY_MOSTLY: line_tready = tready_random[2:0] != 3'd0;
       TREADY_BURSTY: begin
@@ -448,10 +494,10 @@ module sabf_tb;
   int core_reset_edges = 0;
   int cfg_reset_edges = 0;
   bit held_valid = 1'b0;
-  logic [194:0] held_word;
+  logic [WIDTH+2:0] held_word;
 
-  function automatic void stream_mismatch(input int group, input int word, input logic [191:0] expected,
-                                          input logic [191:0] actual);
+  function automatic void stream_mismatch(input int group, input int word, input logic [WIDTH-1:0] expected,
+                                          input logic [WIDTH-1:0] actual);
     string lanes;
     lanes = "";
     for (int lane = 0; lane < LANES; lane++) begin
@@ -461,7 +507,7 @@ module sabf_tb;
     fail($sformatf("group %0d depth %0d data differs (expected/received):%s", group, word, lanes));
   endfunction
 
-  function automatic void take_word(input logic [191:0] data, input logic last, input logic [1:0] user);
+  function automatic void take_word(input logic [WIDTH-1:0] data, input logic last, input logic [1:0] user);
     if (first_word_cycle < 0) begin
       first_word_cycle = cycle;
     end
@@ -479,6 +525,9 @@ module sabf_tb;
     if (group_check[stream_group]
         && data !== expected_word[group_base[stream_group] + stream_word]) begin
       stream_mismatch(stream_group, stream_word, expected_word[group_base[stream_group] + stream_word], data);
+    end
+    if (pause_after_word[stream_word]) begin
+      pause_left = pause_cycles;
     end
     stream_word++;
     if (stream_word == DEPTH) begin
@@ -536,7 +585,15 @@ module sabf_tb;
   bit axi_busy = 1'b0;
   bit cfg_reset_on = 1'b1;
   int response_delay = 0;  // cfg_clk cycles that a response waits for its ready
+  logic [3:0] write_strobe = 4'hF;
+  longint accept_cycle;
+  longint accept_edges;
   longint response_cycle;
+  longint cfg_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_edges <= cfg_edges + 1;
+  end
 
   // Holds a response that the bench is not yet ready to take, and checks that it stays.
   task automatic hold_response(input bit write, input logic [33:0] first);
@@ -579,7 +636,7 @@ module sabf_tb;
     axi_awaddr = address;
     axi_awvalid = 1'b1;
     axi_wdata = data;
-    axi_wstrb = 4'hF;
+    axi_wstrb = write_strobe;
     axi_wvalid = 1'b1;
     axi_bready = response_delay == 0;
     response = ABORTED;
@@ -655,6 +712,8 @@ module sabf_tb;
         end
         if (axi_arready) begin
           taken = 1'b1;
+          accept_cycle = cycle;
+          accept_edges = cfg_edges;
           @(negedge clk);
           axi_arvalid = 1'b0;
         end
@@ -727,10 +786,18 @@ module sabf_tb;
     end
   endtask
 
+  task automatic write_table_after_arming();
+    for (int record = 0; record < table_total; record++) begin
+      if (table_tag[record] == AFTER_ARMING) begin
+        write_entry(table_entry[record], table_value[record]);
+      end
+    end
+  endtask
+
   // Entries tagged with a shot are written once that shot's marker has been sent.
   task automatic table_writer();
     for (int record = 0; record < table_total; record++) begin
-      if (table_tag[record] != 0) begin
+      if (table_tag[record] != 0 && table_tag[record] != AFTER_ARMING) begin
         wait (shots_started >= table_tag[record]);
         write_entry(table_entry[record], table_value[record]);
       end
@@ -756,6 +823,23 @@ module sabf_tb;
     if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h under mask 0x%08h", when, data, expected, mask));
     end
+  endtask
+
+  function automatic logic [31:0] firing_value(input int completed, input int number);
+    return {16'(completed), 5'd0, 11'(number)};
+  endfunction
+
+  // Polls FIRING until the count of completed firings reaches completed.
+  task automatic wait_firings(input int completed, input int limit, input string when);
+    logic [31:0] data;
+    for (int poll = 0; poll < limit; poll++) begin
+      read_register(FIRING, data);
+      if (int'(data[31:16]) >= completed) begin
+        return;
+      end
+      wait_cycles(64);
+    end
+    fail($sformatf("%s: FIRING 0x%08h, %0d completed firings expected", when, data, completed));
   endtask
 
   task automatic arm(input int epoch);
@@ -790,13 +874,14 @@ module sabf_tb;
     cfg_rst_n = 1'b0;
   endtask
 
-  // The first access after a reset is driven together with the release.
+  // The first access after a reset is driven together with the release. edges counts the cfg_clk
+  // edges from the release to the one that takes the read.
   task automatic read_at_release(input logic [12:0] address, output logic [31:0] data, output int response,
                                  output int edges);
     longint start;
-    start = cycle;
+    start = cfg_edges;
     axi_read(address, data, response, 1'b1);
-    edges = int'((cycle - start) / 2);
+    edges = int'(accept_edges - start) + 1;
   endtask
 
   task automatic start_of_run();
@@ -826,13 +911,16 @@ module sabf_tb;
       fail($sformatf("first access after configuration reset: read of 0x%03h answered %s with 0x%08h",
                      address, response_name(response), data));
     end
-    if (edges > 8) begin
-      fail($sformatf("first access after configuration reset took %0d cfg_clk cycles", edges));
+    // two edges release the synchronizer, so the read is taken at the third edge, or the fourth
+    // where the ready output is registered
+    if (edges < 3 || edges > 4) begin
+      fail($sformatf("first access after configuration reset taken at cfg_clk edge %0d after the release", edges));
     end
   endtask
 
   // Polls PORT_STATUS until core_in_reset clears, then accesses a core register in the next cycle.
-  task automatic wait_core_out_of_reset(input logic [12:0] core_address);
+  task automatic wait_core_out_of_reset(input logic [12:0] core_address, input logic [31:0] expected = '0,
+                                        input logic [31:0] mask = '0);
     logic [31:0] data;
     int response;
     int polls;
@@ -848,9 +936,9 @@ module sabf_tb;
       fail("core_in_reset stays set");
     end
     axi_read(core_address, data, response, 1'b1);
-    if (response != OKAY) begin
-      fail($sformatf("first core access after core reset: read of 0x%03h answered %s", core_address,
-                     response_name(response)));
+    if (response != OKAY || (data & mask) !== (expected & mask)) begin
+      fail($sformatf("first core access after core reset: read of 0x%03h answered %s with 0x%08h", core_address,
+                     response_name(response), data));
     end
   endtask
 
@@ -887,7 +975,7 @@ module sabf_tb;
       end
       completion_cycle[firing] = cycle;
       completion_ns[firing] = $realtime;
-      if (int'(data[31:16]) != firing + 1 || int'(data[9:0]) != firing) begin
+      if (data !== firing_value(firing + 1, firing)) begin
         fail($sformatf("FIRING 0x%08h after firing %0d", data, firing));
       end
       read_register(PERIOD, data);
@@ -919,7 +1007,7 @@ module sabf_tb;
     idle_start_ns = $realtime;
     wait_cycles(5000);
     idle_end_ns = $realtime;
-    check_status(32'h1 << ARMED_BIT, 32'h0000_0307, "silent interval");
+    check_status(32'h1 << ARMED_BIT, 32'h0000_030F, "silent interval");
     $display("FIGURE firing_cycles %0d", longest);
     $display("FIGURE full_start_ns %0.1f", completion_ns[1]);
     $display("FIGURE full_end_ns %0.1f", completion_ns[33]);
@@ -929,7 +1017,8 @@ module sabf_tb;
     stop_run();
     wait_groups(2);
     wait_idle();
-    check_status(32'h1 << MISSING_BIT, 32'h0000_000F, "after the drain");
+    check_status(32'h1 << MISSING_BIT, 32'hFFFF_FFFF, "after the drain");
+    read_expect(FIRING, firing_value(34, 33), OKAY);
   endtask
 
   task automatic test_stall();
@@ -958,35 +1047,61 @@ module sabf_tb;
       if (refused) begin
         fail("table read refused during the stall");
       end
-      entry = (entry + 37) % DEPTH;
+      entry = (entry + 37) % TABLE_ENTRIES;
     end
     wait (cycle >= stall_end);
     tready_mode = TREADY_HIGH;
     wait_groups(1);
     wait_shot_done(35);
     wait_cycles(200);
-    check_status(32'h0, 32'h1 << OVERFLOW_BIT, "after the stall");
+    check_status(32'h1 << ARMED_BIT, 32'h0000_010F, "after the stall");
+
     // Random line_tready goes into the drain, which takes no input: in a firing with input every
-    // lost step adds to the backlog that the full-period stall has already left.
+    // lost step adds to the backlog that the full-period stall has already left. The pauses at
+    // the end leave the last words in the output register and the skid register.
     stop_run();
     wait_words(1, 1);
     tready_mode = TREADY_MOSTLY;
     wait_words(1, 200);
     tready_mode = TREADY_BURSTY;
-    wait_groups(2);
+    wait_words(1, 480);
     tready_mode = TREADY_HIGH;
+    pause_after_word[505] = 1'b1;
+    pause_after_word[509] = 1'b1;
+    wait_groups(2);
+    pause_after_word[505] = 1'b0;
+    pause_after_word[509] = 1'b0;
     wait_idle();
-    check_status(32'h1 << MISSING_BIT, 32'h0000_000F, "after the drain");
-    read_register(FIRING, data);
-    if (data[31:16] != 16'd36) begin
-      fail($sformatf("FIRING 0x%08h, expected 36 firings", data));
-    end
+    check_status(32'h1 << MISSING_BIT, 32'hFFFF_FFFF, "after the drain");
+    read_expect(FIRING, firing_value(36, 35), OKAY);
+  endtask
+
+  // Firing 32 of the group starting at shot first stands in its input-free tail while markers
+  // 33 to 40 fill the echo buffer and the burst of markers after them is dropped.
+  task automatic stall_and_burst(input int first, input int group, input int completed);
+    wait_words(group, 64);
+    tready_mode = TREADY_LOW;
+    read_expect(PERIOD, 32'(FIRING_PERIOD), OKAY);
+    release_shot(first + 33);
+    wait_shot_done(first + 40);
+    wait_cycles(60);
+    check_status(32'h301, 32'h307, "after the overflow cut of firing 40");
+    read_expect(FIRING, firing_value(completed, 31), OKAY);
+    release_shot(first + 41);
+    wait_shot_done(first + 41);
+    wait_cycles(60);
+    read_expect(FIRING, firing_value(completed, 31), OKAY);
+    tready_mode = TREADY_HIGH;
+
+    // the cut firing 40 runs to its end with no header after it
+    wait_firings(completed + 9, 200, "after the stall");
+    read_expect(FIRING, firing_value(completed + 9, 40), OKAY);
+    read_expect(PERIOD, 32'd1072, OKAY);
+    check_status(32'h109, 32'h30D, "after the stored firings");
   endtask
 
   task automatic test_overflow();
-    logic [31:0] data;
-    int polls;
-    watchdog_cycles = 85000;
+    watchdog_cycles = 125000;
     write_table_upfront();
     fork
       table_writer();
@@ -994,44 +1109,40 @@ module sabf_tb;
     arm(0);
     release_shot(0);
 
-    // the array stands in the input-free tail of firing 32 while markers 33 to 103 arrive
-    wait_words(0, 64);
-    tready_mode = TREADY_LOW;
-    release_shot(33);
-    wait_shot_done(103);
-    wait_cycles(100);
-    tready_mode = TREADY_HIGH;
-    polls = 0;
-    do begin
-      wait_cycles(256);
-      read_register(FIRING, data);
-      polls++;
-    end while (data[31:16] < 16'd40 && polls < 80);
-    if (data[31:16] < 16'd40) begin
-      fail($sformatf("FIRING 0x%08h, the stored firings did not complete", data));
-    end
-    wait_cycles(300);
-    check_status(32'h1 << OVERFLOW_BIT, 32'h1 << OVERFLOW_BIT, "after the overflow");
+    // firings 41 to 1374 are dropped, and firing 1375 closes the frame
+    stall_and_burst(0, 0, 32);
+    release_shot(42);
+    wait_firings(42, 40, "after the last firing of the frame");
+    read_expect(FIRING, firing_value(42, FRAME_FIRINGS - 1), OKAY);
 
-    release_shot(104);
-    wait_shot_done(106);
-    wait_cycles(1200);
+    // group 0 of the next frame, then a whole frame of markers is dropped
+    write_expect(STATUS, 32'hF, OKAY);
+    wait_shot_done(74);
+    stall_and_burst(43, 3, 74);
+    release_shot(85);
+    wait_firings(84, 40, "after the firing that follows the lost frame");
+    read_expect(FIRING, firing_value(84, 41), OKAY);
     stop_run();
-    wait_groups(3);
+    wait_groups(6);
     wait_idle();
-    check_status(32'h9, 32'h9, "after the drain");
-    // framing is left out: whether an echo cut by the overflow sets it is not specified
-    write_expect(STATUS, 32'h1 << OVERFLOW_BIT, OKAY);
-    check_status(32'h8, 32'hD, "after clearing overflow");
+
+    // framing is left out: whether the dropped one-sample echoes set it is not specified
+    check_status(32'h9, 32'hFFFF_FFFD, "after the drain");
+    write_expect(STATUS, 32'h9, OKAY);
+    check_status(32'h0, 32'hFFFF_FFFD, "after clearing overflow and missing");
   endtask
 
   task automatic test_stop();
-    logic [31:0] data;
     watchdog_cycles = 75000;
     write_table_upfront();
     fork
       table_writer();
     join_none
+
+    // every group here leaves in a drain, so pauses near its end add no backlog
+    pause_after_word[502] = 1'b1;
+    pause_after_word[509] = 1'b1;
+    pause_after_word[510] = 1'b1;
 
     // a complete group drained with no further input
     arm(0);
@@ -1041,11 +1152,8 @@ module sabf_tb;
     stop_run();
     wait_groups(1);
     wait_idle();
-    check_status(32'h0, 32'h0000_030F, "after the first drain");
-    read_register(FIRING, data);
-    if (data[31:16] != 16'd32 || data[9:0] != 10'd31) begin
-      fail($sformatf("FIRING 0x%08h after the first drain", data));
-    end
+    check_status(32'h0, 32'hFFFF_FFFF, "after the first drain");
+    read_expect(FIRING, firing_value(32, 31), OKAY);
 
     // short and long echoes, then run cleared and set again at once
     arm(1);
@@ -1059,15 +1167,17 @@ module sabf_tb;
     wait_groups(2);
     wait_cycles(300);
     check_status(32'h1 << ARMED_BIT, 32'h1 << ARMED_BIT, "rearmed after the drain");
+    read_expect(FIRING, 32'h0, OKAY);
 
-    // run cleared while the AFE stops in the middle of an echo
+    // run cleared early in an echo whose AFE pauses twice
     release_shot(37);
     wait_shot_started(38);
     wait_cycles(20);
     stop_run();
     wait_groups(3);
     wait_idle();
-    check_status(32'hA, 32'hF, "after the third drain");
+    check_status(32'hA, 32'hFFFF_FFFF, "after the third drain");
+    read_expect(FIRING, firing_value(2, 1), OKAY);
 
     // markers faster than the array overflow the echo buffer; run clears with no further marker
     arm(3);
@@ -1077,7 +1187,7 @@ module sabf_tb;
     stop_run();
     wait_groups(4);
     wait_idle();
-    check_status(32'hB, 32'hF, "after the overflow drain");
+    check_status(32'hB, 32'hFFFF_FFFF, "after the overflow drain");
   endtask
 
   task automatic check_table_read(input int entry, input bit upper, input int response, input logic [31:0] data,
@@ -1101,22 +1211,32 @@ module sabf_tb;
     int refusals;
     bit refused;
     longint reset_cycle;
+    int entry;
     watchdog_cycles = 30000;
     adc_noise = 1'b1;
     write_table_upfront();
     arm(0);
     release_shot(0);
 
-    // core reset in the middle of firing 3, while pair-table reads run back to back
+    // firing 1 is cut short and firing 2 misses the window before the reset
     wait_shot_started(3);
-    wait_cycles(150);
+    wait_firings(3, 40, "before the core reset");
+    read_expect(FIRING, firing_value(3, 2), OKAY);
+    check_status(32'h10E, 32'h10F, "before the core reset");
+    read_register(PERIOD, data);
+    if (data == 32'h0) begin
+      fail("PERIOD 0 after three firings");
+    end
+
+    // core reset in the middle of firing 3, while pair-table reads run back to back
     refusals = 0;
     reset_cycle = -1;
     fork
       begin
         for (int read = 0; read < 24; read++) begin
-          axi_read(TABLE_BASE + 13'(8 * read), data, response, read > 0);
-          check_table_read(read, 1'b0, response, data, refused);
+          entry = 64 * (read / 8) + read % 8;
+          axi_read(TABLE_BASE + 13'(8 * entry), data, response, read > 0);
+          check_table_read(entry, 1'b0, response, data, refused);
           refusals += int'(refused);
           if (!refused && reset_cycle >= 0 && response_cycle > reset_cycle + 40) begin
             fail("table read answered OKAY well inside the core reset");
@@ -1154,18 +1274,23 @@ module sabf_tb;
     rst_n = 1'b1;
     axi_read(TABLE_BASE + 13'd4, data, response, 1'b1);
     check_table_read(0, 1'b1, response, data, refused);
-    wait_core_out_of_reset(TABLE_BASE);
+    wait_core_out_of_reset(TABLE_BASE, table_current[0][31:0], 32'hFFFF_FFFF);
     read_expect(TABLE_BASE, table_current[0][31:0], OKAY);
     read_expect(TABLE_BASE + 13'd4, table_current[0][63:32], OKAY);
     write_expect(PORT_STATUS, 32'h1 << CORE_ERROR_BIT, OKAY);
     read_expect(PORT_STATUS, 32'h0, OKAY);
 
+    // the reset cleared STATUS, FIRING and PERIOD
+    check_status(32'h0, 32'hFFFF_FFFF, "after the core reset");
+    read_expect(FIRING, 32'h0, OKAY);
+    read_expect(PERIOD, 32'h0, OKAY);
+
     // run stays set but the core waits for it to be written 0 and then 1
-    check_status(32'h0, 32'h1 << ARMED_BIT, "after the core reset");
     write_expect(CTRL, 32'h1, OKAY);
     wait_shot_done(5);
     wait_cycles(1200);
-    check_status(32'h0, 32'h1 << ARMED_BIT, "with run still set");
+    check_status(32'h0, 32'hFFFF_FFFF, "with run still set");
+    read_expect(FIRING, 32'h0, OKAY);
     stop_run();
     arm(1);
     release_shot(6);
@@ -1185,15 +1310,45 @@ module sabf_tb;
       fail($sformatf("STATUS read at the end of the core reset answered %s", response_name(response)));
     end
     wait_core_out_of_reset(STATUS);
-    check_status(32'h0, 32'h3 << ARMED_BIT, "after the second core reset");
+    check_status(32'h0, 32'hFFFF_FFFF, "after the second core reset");
+    read_expect(FIRING, 32'h0, OKAY);
+    read_expect(PERIOD, 32'h0, OKAY);
 
     arm(2);
     release_shot(9);
     wait_shot_done(10);
     wait_cycles(1200);
+    read_expect(FIRING, firing_value(2, 1), OKAY);
     stop_run();
     wait_groups(2);
     wait_idle();
+
+    // window_miss is left out: the drain may run the lanes on firing 2's entries
+    check_status(32'h8, 32'hFFFF_FFFB, "after the last drain");
+
+    // short core resets that meet a pair-table read at each point of its way to the core and
+    // back; the first core access after each must find the crossing empty
+    refusals = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        begin
+          axi_read(TABLE_BASE + 13'(8 * offset), data, response);
+          check_table_read(offset, 1'b0, response, data, refused);
+          refusals += int'(refused);
+        end
+        begin
+          repeat (offset + 1) @(posedge cfg_clk);
+          assert_core_reset();
+          wait_cycles(6);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      wait_core_out_of_reset(TABLE_BASE + 13'(8 * offset + 4), table_current[offset][63:32], 32'hFFFF_FFFF);
+      read_expect(TABLE_BASE + 13'(8 * offset), table_current[offset][31:0], OKAY);
+    end
+    $display("reset_core: %0d of 8 table reads under way refused by short core resets", refusals);
+    write_expect(PORT_STATUS, 32'h1 << CORE_ERROR_BIT, OKAY);
   endtask
 
   task automatic test_reset_cfg();
@@ -1229,6 +1384,8 @@ module sabf_tb;
     // the core finishes firing 2 and drains
     wait_groups(1);
     wait_idle();
+    check_status(32'h8, 32'hFFFF_FFFF, "after the drain that the configuration reset started");
+    read_expect(FIRING, firing_value(3, 2), OKAY);
     arm(1);
     release_shot(4);
     wait_shot_done(5);
@@ -1236,14 +1393,40 @@ module sabf_tb;
     stop_run();
     wait_groups(2);
     wait_idle();
+
+    // configuration resets that meet a pair-table read at each point of its way to the core and
+    // back; the read at the release must find the crossing empty
+    for (int offset = 0; offset < 7; offset++) begin
+      fork
+        begin
+          axi_read(TABLE_BASE + 13'(8 * offset + 4), data, response);
+          if (response != ABORTED && (response != OKAY || data !== table_current[offset][63:32])) begin
+            fail($sformatf("table read under way at the configuration reset answered %s with 0x%08h",
+                           response_name(response), data));
+          end
+        end
+        begin
+          repeat (offset + 1) @(posedge cfg_clk);
+          assert_cfg_reset();
+        end
+      join
+      repeat (4) @(posedge cfg_clk);
+      release_cfg_reset_with_read(TABLE_BASE + 13'(8 * offset + 8), table_current[offset + 1][31:0]);
+      read_expect(TABLE_BASE + 13'(8 * offset + 4), table_current[offset][63:32], OKAY);
+    end
+    read_expect(PORT_STATUS, 32'h0, OKAY);
   endtask
 
+  // The write response is held for three cycles, in which the read must still wait.
   task automatic same_cycle_write_read(input logic [12:0] address, input logic [31:0] value);
     int waited;
     int state;
+    int held;
     axi_claim();
     @(posedge cfg_clk);
     @(negedge clk);
+    axi_bready = 1'b0;
+    held = 0;
     axi_awaddr = address;
     axi_awvalid = 1'b1;
     axi_wdata = value;
@@ -1276,7 +1459,12 @@ module sabf_tb;
             if (axi_bresp != 2'd0) begin
               fail("same-cycle write refused");
             end
-            state = 2;
+            held++;
+            if (held == 3) begin
+              state = 2;
+              @(negedge clk);
+              axi_bready = 1'b1;
+            end
           end
         end
         2: begin
@@ -1303,14 +1491,19 @@ module sabf_tb;
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
     axi_arvalid = 1'b0;
+    axi_bready = 1'b1;
     axi_busy = 1'b0;
   endtask
 
   task automatic test_axi();
     logic [31:0] data;
     logic [12:0] lower;
+    logic [12:0] other;
     int response;
     logic [12:0] unmapped [4];
+    logic [12:0] past_table [5];
+    int aliases [6];  // entries that a decode of fewer address bits would reach
+    logic [31:0] bad_n_echo [7];
     watchdog_cycles = 20000;
     adc_noise = 1'b1;
 
@@ -1329,57 +1522,100 @@ module sabf_tb;
       read_expect(unmapped[i], 32'h0, DECERR);
       write_expect(unmapped[i], 32'hFFFF_FFFF, DECERR);
     end
-    axi_write(ID, 32'h0, response);
+
+    // read-only registers and fields take writes with OKAY and keep their values
+    write_expect(ID, 32'h0, OKAY);
     read_expect(ID, ID_VALUE, OKAY);
-    axi_write(FIRING, 32'hFFFF_FFFF, response);
+    write_expect(FIRING, 32'hFFFF_FFFF, OKAY);
     read_expect(FIRING, 32'h0, OKAY);
+    write_expect(PERIOD, 32'hFFFF_FFFF, OKAY);
+    read_expect(PERIOD, 32'h0, OKAY);
     write_expect(CTRL, 32'hFFFF_FFFE, OKAY);
     read_expect(CTRL, 32'h0, OKAY);
     write_expect(PORT_STATUS, 32'hFFFF_FFFF, OKAY);
     read_expect(PORT_STATUS, 32'h0, OKAY);
 
-    // N_ECHO range
-    write_expect(N_ECHO, 32'd0, SLVERR);
-    read_expect(N_ECHO, 32'(N_ECHO_DEFAULT), OKAY);
-    write_expect(N_ECHO, 32'd497, SLVERR);
-    write_expect(N_ECHO, 32'd511, SLVERR);
+    // N_ECHO range over the whole word
+    bad_n_echo = '{32'd0, 32'd497, 32'd511, 32'h0000_0201, 32'h0000_0400, 32'h0001_0010, 32'h8000_01F0};
+    foreach (bad_n_echo[i]) begin
+      write_expect(N_ECHO, bad_n_echo[i], SLVERR);
+    end
     read_expect(N_ECHO, 32'(N_ECHO_DEFAULT), OKAY);
     write_expect(N_ECHO, 32'd496, OKAY);
     read_expect(N_ECHO, 32'd496, OKAY);
     write_expect(N_ECHO, 32'd1, OKAY);
     read_expect(N_ECHO, 32'd1, OKAY);
+
+    // byte strobes are ignored
+    write_strobe = 4'h0;
+    write_expect(N_ECHO, 32'd400, OKAY);
+    read_expect(N_ECHO, 32'd400, OKAY);
+    write_strobe = 4'h1;
+    write_expect(CTRL, 32'h0, OKAY);
+    write_strobe = 4'hF;
     response_delay = 0;
     same_cycle_write_read(N_ECHO, 32'd77);
     read_expect(N_ECHO, 32'd77, OKAY);
 
-    // pair table, with a staged lower word read back before the upper word arrives
+    // addresses past the last entry answer DECERR and reach no entry that a short decode would
+    // alias them to; entries 0, 128 and 256 belong to firing 0 and are written with the table
     write_table_upfront();
+    aliases = '{0, 127, 128, 255, 256, TABLE_ENTRIES - 1};
+    foreach (aliases[i]) begin
+      if (aliases[i] % 64 == 63) begin
+        write_entry(aliases[i], {32'hA5A5_0000 | 32'(i), 32'h5A5A_0000 | 32'(aliases[i])});
+      end
+    end
+    past_table = '{TABLE_END, TABLE_END + 13'd4, TABLE_END + 13'h0F8, TABLE_END + 13'h0FC, 13'h1FFC};
+    foreach (past_table[i]) begin
+      read_expect(past_table[i], 32'h0, DECERR, 32'h0);
+      write_expect(past_table[i], 32'hFFFF_FFFF, DECERR);
+    end
+    foreach (aliases[i]) begin
+      read_expect(TABLE_BASE + 13'(8 * aliases[i]), table_current[aliases[i]][31:0], OKAY);
+      read_expect(TABLE_BASE + 13'(8 * aliases[i] + 7), table_current[aliases[i]][63:32], OKAY);
+    end
+
+    // a staged lower word is not read back; the upper word takes the last lower word, whatever
+    // entry it was addressed to, and the other entry keeps its value
     lower = TABLE_BASE + 13'(8 * stage_entry);
+    other = TABLE_BASE + 13'(8 * stage_other_entry);
     write_expect(lower, stage_first_lower, OKAY);
     read_expect(lower, table_current[stage_entry][31:0], OKAY);
     read_expect(lower + 13'd4, table_current[stage_entry][63:32], OKAY);
-    write_expect(lower, stage_second_lower, OKAY);
+    write_expect(other, stage_second_lower, OKAY);
+    read_expect(other, table_current[stage_other_entry][31:0], OKAY);
     write_expect(lower + 13'd4, stage_upper, OKAY);
     table_current[stage_entry] = {stage_upper, stage_second_lower};
     read_expect(lower, stage_second_lower, OKAY);
     read_expect(lower + 13'd4, stage_upper, OKAY);
+    read_expect(other, table_current[stage_other_entry][31:0], OKAY);
+    read_expect(other + 13'd4, table_current[stage_other_entry][63:32], OKAY);
 
-    // firing 3's entries are rewritten while firing 0 runs; N_ECHO written while armed waits
+    // firing 0's entries of lane 1 are written once armed, and firing 3's while firing 0 runs;
+    // N_ECHO written while armed waits for the next arming
     arm(0);
+    write_expect(STATUS, 32'h0000_0300, OKAY);
+    check_status(32'h1 << ARMED_BIT, 32'hFFFF_FFFF, "armed, after writing the read-only bits");
     write_expect(N_ECHO, 32'd300, OKAY);
+    write_table_after_arming();
     fork
       table_writer();
     join_none
     release_shot(0);
     wait_shot_done(4);
     wait_cycles(1200);
-    read_expect(FIRING, 32'h0005_0004, OKAY);
+    read_expect(FIRING, firing_value(5, 4), OKAY);
+    write_expect(FIRING, 32'h0, OKAY);
+    read_expect(FIRING, firing_value(5, 4), OKAY);
 
     // the jittered echo of firing 2 can leave the array behind, so firing 4 may follow at once
     read_register(PERIOD, data);
     if (data < 32'd1072 || data > 32'(FIRING_PERIOD)) begin
       fail($sformatf("PERIOD %0d after firing 4", data));
     end
+    write_expect(PERIOD, 32'h0, OKAY);
+    read_expect(PERIOD, data, OKAY);
     stop_run();
     wait_groups(1);
     wait_idle();
@@ -1389,11 +1625,11 @@ module sabf_tb;
     read_expect(N_ECHO, 32'd300, OKAY);
 
     // sticky status bits, cleared by writing 1
-    check_status(32'hA, 32'hF, "after the drain");
+    check_status(32'hA, 32'hFFFF_FFFF, "after the drain");
     write_expect(STATUS, 32'h0, OKAY);
-    check_status(32'hA, 32'hF, "after writing 0");
+    check_status(32'hA, 32'hFFFF_FFFF, "after writing 0");
     write_expect(STATUS, 32'h1 << FRAMING_BIT, OKAY);
-    check_status(32'h8, 32'hF, "after clearing framing");
+    check_status(32'h8, 32'hFFFF_FFFF, "after clearing framing");
     write_expect(STATUS, 32'hFFFF_FFFF, OKAY);
     check_status(32'h0, 32'hFFFF_FFFF, "after clearing all");
   endtask
@@ -1406,18 +1642,19 @@ module sabf_tb;
     release_shot(0);
     wait_shot_started(1);
     wait (cycle >= shot_start_cycle[1] + 1500);
-    read_expect(FIRING, 32'h0002_0001, OKAY);
-    check_status(32'h0, 32'h1 << WINDOW_MISS_BIT, "after misses outside the aperture");
+    read_expect(FIRING, firing_value(2, 1), OKAY);
+    check_status(32'h100, 32'h10F, "after misses outside the aperture");
     release_shot(2);
     wait_shot_started(2);
     wait (cycle >= shot_start_cycle[2] + 1500);
-    read_expect(FIRING, 32'h0003_0002, OKAY);
-    check_status(32'h1 << WINDOW_MISS_BIT, 32'h1 << WINDOW_MISS_BIT, "after misses inside the aperture");
+    read_expect(FIRING, firing_value(3, 2), OKAY);
+    check_status(32'h104, 32'h10F, "after misses inside the aperture");
     write_expect(STATUS, 32'h1 << WINDOW_MISS_BIT, OKAY);
-    check_status(32'h0, 32'h1 << WINDOW_MISS_BIT, "after clearing window_miss");
+    check_status(32'h100, 32'h10F, "after clearing window_miss");
     stop_run();
     wait_groups(1);
     wait_idle();
+    check_status(32'h8, 32'hFFFF_FFFF, "after the drain");
   endtask
 
   task automatic test_full_scale();
@@ -1431,10 +1668,11 @@ module sabf_tb;
     check_status(32'h3 << ARMED_BIT, 32'h3 << ARMED_BIT, "during a firing");
     wait_shot_done(4);
     wait_cycles(1200);
+    read_expect(FIRING, firing_value(5, 4), OKAY);
     stop_run();
     wait_groups(1);
     wait_idle();
-    check_status(32'h8, 32'hF, "after the drain");
+    check_status(32'h8, 32'hFFFF_FFFF, "after the drain");
   endtask
 
   // MAIN
@@ -1455,8 +1693,11 @@ module sabf_tb;
       shot_released[shot] = 1'b0;
       shot_start_cycle[shot] = 0;
     end
-    for (int entry = 0; entry < DEPTH; entry++) begin
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
       table_current[entry] = '0;
+    end
+    for (int word = 0; word < DEPTH; word++) begin
+      pause_after_word[word] = 1'b0;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
