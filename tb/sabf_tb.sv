@@ -1504,6 +1504,10 @@ module sabf_tb;
     logic [12:0] past_table [5];
     int aliases [6];  // entries that a decode of fewer address bits would reach
     logic [31:0] bad_n_echo [7];
+    logic [31:0] register_value [7];
+    logic [31:0] window_value [8];
+    logic [12:0] address;
+    int entry;
     watchdog_cycles = 20000;
     adc_noise = 1'b1;
 
@@ -1626,6 +1630,32 @@ module sabf_tb;
 
     // sticky status bits, cleared by writing 1
     check_status(32'hA, 32'hFFFF_FFFF, "after the drain");
+
+    // register offsets repeated in the table window reach only entries 0 to 3
+    // The values set run, give a legal N_ECHO and clear every sticky bit if a short decode lets
+    // them through, and none of them matches a register.
+    window_value = '{32'h6C3F_0E01, 32'h0000_0123, 32'h3C5A_F00F, 32'h9E37_0001,
+                     32'h1357_9BDF, 32'h2468_ACE0, 32'h0F1E_2D3C, 32'h4B5A_6978};
+    foreach (register_value[i]) begin
+      read_register(13'(4 * i), register_value[i]);
+    end
+    foreach (window_value[word]) begin
+      entry = word / 2;
+      address = TABLE_BASE + 13'(4 * word);
+      write_expect(address, window_value[word], OKAY);
+      if (word < 7) begin
+        read_expect(13'(4 * word), register_value[word], OKAY);
+      end
+      if (word % 2 == 0) begin
+        read_expect(address, table_current[entry][31:0], OKAY);
+      end else begin
+        table_current[entry] = {window_value[word], window_value[word - 1]};
+        read_expect(address - 13'd4, table_current[entry][31:0], OKAY);
+        read_expect(address, table_current[entry][63:32], OKAY);
+      end
+    end
+    check_status(32'hA, 32'hFFFF_FFFF, "after the table window writes");
+
     write_expect(STATUS, 32'h0, OKAY);
     check_status(32'hA, 32'hFFFF_FFFF, "after writing 0");
     write_expect(STATUS, 32'h1 << FRAMING_BIT, OKAY);
