@@ -2,11 +2,12 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CONFIG = signoff/sabf.toml
 
 include flow/flow.mk
 
-.PHONY: all cases cases-check check-model bench function early check-floorplan ci clean
+.PHONY: all cases cases-check check-model bench function early check-floorplan picture ci clean
 
 all: place
 
@@ -36,6 +37,11 @@ early: place
 
 check-floorplan: place
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# The picture in runs/ is drawn from the placed database: macros hatched, registers coloured by unit.
+picture: place
+	PICTURE_DB=$(FLOW_DIR)/place.odb PICTURE_BOXES=$(FLOW_DIR)/reports/place_boxes.txt $(FLOW_OPENROAD) flow/picture.tcl
+	$(KLAYOUT_PYTHON) flow/picture.py $(FLOW_DIR)/reports/place_boxes.txt runs/place.png
 
 # CONTINUOUS INTEGRATION
 ci: check-model cases-check function place early check-floorplan

@@ -1,0 +1,66 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set corner_libs [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
+foreach cell $sram_cells {
+    dict lappend corner_libs slow $sram_dir/lib/${cell}_slow_1p08V_125C.lib
+    dict lappend corner_libs fast $sram_dir/lib/${cell}_fast_1p32V_m55C.lib
+}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# CONSTRAINTS
+set flow_sdc flow/constraints/sabf.sdc
+
+# FLOORPLAN
+set core_utilization 0.52             ;# cells and macros over the L core
+set aspect_ratio 1.5                  ;# W / H of the bounding box
+set notch_width_share [expr {1.0 / 3}] ;# of W
+set notch_height_share 0.4            ;# of H
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_halo 15.0
+set channel_width 50.0
+
+# MACROS
+# Each entry: instance pattern, orientation, and the core edges or line that the macro sits on.
+# The line memory's middle word (bits 64 to 127) sits in the north-west corner, next to both
+# others, because lanes 2 and 5 each straddle two macros.
+set macro_plan {
+    echo_buffer   *u_echo_buffer*u_macro   MX  {south notch}
+    line_memory_0 *u_line_memory_0*u_macro R0  {north east}
+    line_memory_1 *u_line_memory_1*u_macro R0  {north west}
+    line_memory_2 *u_line_memory_2*u_macro MX  {notch_line west}
+    pair_table    *u_pair_table*u_macro    MX  {notch_line east}
+}
+set macro_orientations {R0 MX}
+
+# PINS
+set pin_layer_west Metal3
+set pin_layer_north Metal2
+set pin_layer_notch Metal3
+set west_pins {scan_* axi_* rst_n cfg_rst_n clk cfg_clk}
+set north_pins {line_*}                ;# from west to east in falling bit order, as the macros hold them
+set notch_pins {adc_*}
+
+# ROUTING
+set signal_layers {Metal2 Metal5}
+set grid_layers {Metal5 TopMetal1}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# POWER GRID
+set rail_width 0.44
+set strap_width_top 2.2
+set strap_pitch_top 75.6
+set strap_offset_top 13.6
+set strap_width_macro 2.0
+set strap_pitch_macro 15.0
+
+# PLACEMENT
+set place_density 0.62

@@ -1,0 +1,81 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (setup) and the fast
+corner (hold) with 5% OCV and the specification's uncertainty. Before the clock tree, clocks are
+ideal, so hold figures are a guide to the repair to come and not a result. Global routing, detailed
+routing and DRC have not been run yet, so those columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-8
+     - 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 718,030
+     - 01-first-synthesis.rst
+   * - synth-6
+     - 6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 595,452
+     - 01-first-synthesis.rst
+   * - place-8-plan
+     - 8
+     - placement, line-memory macros as in the plan
+     - -0.81
+     - not kept
+     - not kept
+     -
+     -
+     - not kept
+     - 02-placement.rst
+   * - place-8-swap
+     - 8
+     - placement, north macros swapped, placement not timing-driven
+     - -0.46
+     - not kept
+     - not kept
+     -
+     -
+     - not kept
+     - 02-placement.rst
+   * - place-8-timing
+     - 8
+     - placement, timing-driven
+     - 0.00
+     - 0.00
+     - -0.73 (ideal clocks)
+     -
+     -
+     - 806,000 at floorplan
+     - 02-placement.rst
+   * - place-6
+     - 6
+     - placement, timing-driven, window-miss flag registered
+     - 0.00
+     - 0.00
+     - -0.73 (ideal clocks)
+     -
+     -
+     - 702,443 after placement
+     - 02-placement.rst
