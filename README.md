@@ -14,12 +14,12 @@ full sign-off run are still to come.
 
 ## Targets
 
-Figures from the runs named, all on commit `HEAD` of this README's last change unless stated.
+Figures come from the runs named, made on commit 16e29fc; `runs/` has their records.
 
 | target | requirement | measured | run | status |
 |---|---|---|---|---|
 | core clock | 120 MHz at slow, 1.08 V, 125 C, with OCV | setup WNS 0.00 ns, TNS 0.00 ns after placement, ideal clocks | place-6 | met at placement; routed timing open |
-| configuration clock | 60 MHz | worst cfg_clk path +0.93 ns after placement | place-6 | met at placement |
+| configuration clock | 60 MHz | worst cfg_clk path +1.09 ns after placement | place-6 | met at placement |
 | hold | met at slow and fast | -0.73 ns at fast with ideal clocks (macro input hold) | place-6 | open: needs the clock tree and hold repair |
 | throughput | one firing per 1,100 cycles, bit-exact | `bench_firing_cycles` 1100, every run bit-exact | signoff bench | met |
 | standard cells | about 31,000 (estimate) | 32,261 logic cells at synthesis; 43,236 instances placed | synth-6, place-6 | six lanes chosen as nearest |
