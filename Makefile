@@ -7,7 +7,7 @@ CONFIG = signoff/sabf.toml
 
 include flow/flow.mk
 
-.PHONY: all cases cases-check check-model bench function early check-floorplan picture ci clean
+.PHONY: all cases cases-check check-model bench function early check-floorplan four-state scan-shift picture ci clean
 
 all: place
 
@@ -38,14 +38,24 @@ early: place
 check-floorplan: place
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
+# OWN CHECKS
+# No control output unknown after reset, in Icarus with every register starting unknown.
+four-state:
+	scripts/four_state.sh
+
+# A pattern through every scan chain of a stitched netlist, in shift mode.
+SCAN_DB ?= $(FLOW_DIR)/scan.odb
+scan-shift: $(SCAN_DB)
+	$(PYTHON) scripts/scan_shift.py $(SCAN_DB)
+
 # The picture in runs/ is drawn from the placed database: macros hatched, registers coloured by unit.
 picture: place
 	PICTURE_DB=$(FLOW_DIR)/place.odb PICTURE_BOXES=$(FLOW_DIR)/reports/place_boxes.txt $(FLOW_OPENROAD) flow/picture.tcl
 	$(KLAYOUT_PYTHON) flow/picture.py $(FLOW_DIR)/reports/place_boxes.txt runs/place.png
 
 # CONTINUOUS INTEGRATION
-ci: check-model cases-check function place early check-floorplan
-	@echo "ci: 6 passed, 0 failed"
+ci: check-model cases-check four-state function place early check-floorplan
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf build/*

@@ -73,20 +73,22 @@ Findings
        street held the lanes at 92% density.
      - Outline sized from the first synthesis, south macro row on the notch line, window in and below the
        gap.
-     - floorplan and placement run in ``runs/``
+     - placement run ``place-6`` in ``runs/02-placement.rst``: 52.0% over the L core
    * - R9
      - medium
      - Separately built ``clk`` and ``cfg_clk`` trees needed about 2.45 ns of hold delay on every
        crossing into the pair table pins.
      - Every crossing is registered once in a bank beside the register port, and the pair table is
        written from ``clk`` registers only.
-     - clock tree run (both trees' latencies, hold repair count)
+     - clock tree run ``cts-6`` in ``runs/03-clock-tree-and-global-route.rst``: ``cfg_clk`` within
+       0.024 ns of ``clk`` at the crossing bank at slow, 727 hold buffers
    * - R10
      - medium
      - No signal can cross a macro north to south, so the sequencer's address lines went round the pair
        table.
      - Layer directions stated, sequencer at the table pins, a channel kept free through the gap.
-     - global route congestion map
+     - global route ``grt-6``: congestion map in ``runs/``, no overflow; one window path detoured
+       round ``u_line_memory_2`` and was repaired at global route
    * - S1
      - high
      - A restart did not define firing 0: after ``run`` cleared at firing 10 and rose again, the new

@@ -41,3 +41,52 @@ $(FLOW_DIR)/%.odb: flow/%.tcl $(FLOW_COMMON)
 # CONTINUOUS INTEGRATION
 ci-place: $(FLOW_DIR)/place.odb
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# SCAN, CLOCK TREE AND GLOBAL ROUTE
+.PHONY: scan cts grt congestion-picture
+
+scan: $(FLOW_DIR)/scan.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/scan.odb
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb
+
+# The congestion map in runs/ is drawn from the global router's gcell usage.
+congestion-picture: $(FLOW_DIR)/grt.odb
+	$(KLAYOUT_PYTHON) flow/congestion.py $(FLOW_DIR)/reports/grt_congestion.txt runs/grt_congestion.png
+
+# DETAILED ROUTE AND FINAL VIEWS
+.PHONY: route final gds
+
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final/sabf.odb
+gds: $(FLOW_DIR)/final/sabf.gds
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb
+
+$(FLOW_DIR)/final/sabf.odb: $(FLOW_DIR)/route.odb flow/final.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/final
+	$(FLOW_TIME) "final %e s" $(FLOW_OPENROAD) flow/final.tcl > $(FLOW_DIR)/logs/final.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/final.log; exit 1; }
+
+# The GDS is streamed by KLayout from the final DEF, with the kit's cell and SRAM layouts merged in.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(FLOW_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(FLOW_SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+FLOW_GDS_IN = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds \
+	$(FLOW_SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(FLOW_SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+$(FLOW_DIR)/final/klayout.lyt: $(FLOW_DIR)/final/sabf.odb
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
+		--output $@ --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR)/final \
+		--map-files $(FLOW_PLATFORM)/sg13g2.map
+
+$(FLOW_DIR)/final/sabf.gds: $(FLOW_DIR)/final/sabf.odb $(FLOW_DIR)/final/klayout.lyt
+	$(FLOW_TIME) "gds %e s" klayout -zz -rd design_name=sabf -rd in_def=$(FLOW_DIR)/final/sabf.def \
+		-rd in_files="$(FLOW_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(FLOW_DIR)/final/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }

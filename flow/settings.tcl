@@ -64,3 +64,38 @@ set strap_pitch_macro 15.0
 
 # PLACEMENT
 set place_density 0.62
+
+# SCAN
+set scan_chain_clocks {clk clk clk clk clk clk clk cfg_clk} ;# clock of chains 0 to 7
+set scan_band_height 20.0             ;# serpentine band inside a chain's strip
+set scan_port_buffer sg13g2_buf_2
+set reset_synchronizers {u_core_reset_sync u_cfg_reset_sync}
+
+# CLOCK TREE
+set clock_gate_region 150.0           ;# grid square of registers under one clock gate copy
+set clock_gate_max_sinks 32
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8                ;# the kit's fanout limit
+set cts_cluster_diameter 60
+set cts_macro_cluster_size 4          ;# clock gates and SRAMs
+set cts_macro_cluster_diameter 150
+set cts_buffer_distance 100
+set crossing_bank_prefix u_register_port.u_crossing_bank.
+set cfg_clk_delay_buffer sg13g2_buf_2
+set cfg_clk_delay_limit 30
+set setup_margin 0.1
+set hold_margin 0.08
+set hold_buffer_percent 20
+
+# GLOBAL ROUTE
+set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_congestion_iterations 50
+
+# DETAILED ROUTE
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set physical_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set route_seed 42
+set route_iterations 64
+set antenna_rounds 3
+set antenna_ratio_margin 20

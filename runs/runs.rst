@@ -3,8 +3,9 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (setup) and the fast
 corner (hold) with 5% OCV and the specification's uncertainty. Before the clock tree, clocks are
-ideal, so hold figures are a guide to the repair to come and not a result. Global routing, detailed
-routing and DRC have not been run yet, so those columns are empty.
+ideal, so hold figures are a guide to the repair to come and not a result. Detailed routing and DRC
+have not been run yet, so that column is empty. The last columns hold the main size figure of the
+stage.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +80,23 @@ routing and DRC have not been run yet, so those columns are empty.
      -
      - 702,443 after placement
      - 02-placement.rst
+   * - cts-6
+     - 6
+     - scan chains and clock tree, gates cloned per 150 um square
+     - 0.00
+     - 0.00
+     - +0.07
+     -
+     -
+     - 727 hold buffers
+     - 03-clock-tree-and-global-route.rst
+   * - grt-6
+     - 6
+     - global route, repair on routed lengths
+     - 0.00
+     - 0.00
+     - +0.01
+     - 0
+     -
+     - wirelength 3,606,724 um
+     - 03-clock-tree-and-global-route.rst

@@ -1,0 +1,213 @@
+source flow/common.tcl
+load_stage scan
+read_constraints $flow_sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# CLOCK GATE CLONING
+# Synthesis gives each enable one clock gate, however far apart its registers are, and the largest
+# gates clock over a thousand registers across the whole street. Each gate is cloned so that every
+# copy clocks the registers of one square of a grid and sits among them, which keeps the gated
+# subtrees shallow and takes the long branches off the ungated part of the tree.
+set region [expr {$clock_gate_region * $dbu}]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clones 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set groups [dict create]
+    foreach pin [$output getITerms] {
+        if {[$pin isInputSignal]} {
+            lassign [$pin getAvgXY] - x y
+            dict lappend groups [list [expr {int($x / $region)}] [expr {int($y / $region)}]] $pin
+        }
+    }
+    set first 1
+    dict for {square pins} $groups {
+        while {[llength $pins]} {
+            set members [lrange $pins 0 [expr {$clock_gate_max_sinks - 1}]]
+            set pins [lrange $pins $clock_gate_max_sinks end]
+            if {$first} {
+                set copy $gate
+                set first 0
+            } else {
+                set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$clones]
+                foreach term {CLK GATE SCE} {
+                    [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+                }
+                set net [odb::dbNet_create $block [$output getName]_clone_$clones]
+                [$copy findITerm GCLK] connect $net
+                foreach pin $members {
+                    $pin disconnect
+                    $pin connect $net
+                }
+                incr clones
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach pin $members {
+                lassign [$pin getAvgXY] - x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $copy setPlacementStatus PLACED
+        }
+    }
+}
+puts "clock gates: [llength $gates] cloned to [expr {[llength $gates] + $clones}]"
+
+# Each enable now reaches several gates, so fanout is repaired before the tree.
+detailed_placement
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# CLOCK TREES
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters are kept to 8 sinks.
+repair_clock_inverters
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK ARRIVALS
+# Late arrivals are those of the slow corner and early ones those of the fast corner, because the
+# two corners are loaded together.
+proc register_clock_pins {clock {prefix ""}} {
+    set pins {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set name [get_full_name $pin]
+        if {![string match *u_macro/* $name] && [string match $prefix* $name]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc arrivals {pins side} {
+    set times {}
+    foreach pin $pins {
+        lappend times [get_property $pin arrival_${side}_rise]
+    }
+    return $times
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+proc clock_summary {file} {
+    set out [open $file a]
+    puts $out [format "%-8s %-6s %6s %6s %6s %6s %6s" clock corner sinks min mean max skew]
+    foreach clock {clk cfg_clk} {
+        foreach {corner side} {slow max fast min} {
+            set times [arrivals [register_clock_pins $clock] $side]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            puts $out [format "%-8s %-6s %6d %6.3f %6.3f %6.3f %6.3f" $clock $corner [llength $times] $low \
+                [mean $times] $high [expr {$high - $low}]]
+        }
+    }
+    foreach pin [get_pins -hierarchical */A_CLK] {
+        puts $out [format "%-40s slow %6.3f fast %6.3f" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+            [get_property $pin arrival_min_rise]]
+    }
+    close $out
+}
+
+# CONFIGURATION CLOCK BALANCE
+# The cfg_clk tree is far smaller than the clk tree, so it is delayed at its root by a chain of
+# buffers until its registers see the clk arrival of the crossing bank, at the slow corner. Without
+# this every crossing would need the difference as hold delay in the street.
+set report $build_dir/reports/cts_clocks.rpt
+file delete $report
+clock_summary $report
+set bank_pins [register_clock_pins clk $crossing_bank_prefix]
+set config_pins [register_clock_pins cfg_clk]
+proc balance_gap {} {
+    return [expr {[mean [arrivals $::bank_pins max]] - [mean [arrivals $::config_pins max]]}]
+}
+set root_net [[[$block findBTerm cfg_clk] getNet] getName]
+set root_location [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set root_x [expr {double([$root_location xMax]) / $dbu + 10.0}]
+set root_y [expr {double([$root_location yMin]) / $dbu}]
+proc delay_root {count} {
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -net $::root_net -buffer_cell $::cfg_clk_delay_buffer -location [list $::root_x $::root_y] \
+            -buffer_name cfg_clk_delay_$::delay_stages -net_name cfg_clk_delay_$::delay_stages
+        incr ::delay_stages
+    }
+    estimate_parasitics -placement
+}
+set delay_stages 0
+set gap_before [balance_gap]
+set gap_after $gap_before
+set stage_delay 0.0
+puts [format "cfg_clk against the crossing bank before balance: %.3f ns" $gap_before]
+while {$gap_after > $stage_delay / 2 && $delay_stages < $cfg_clk_delay_limit} {
+    delay_root 1
+    set gap [balance_gap]
+    set stage_delay [expr {$gap_after - $gap}]
+    set gap_after $gap
+}
+set out [open $report a]
+puts $out [format "\ncfg_clk against the crossing bank at slow: %.3f ns before, %.3f ns after %d delay buffers" \
+    $gap_before $gap_after $delay_stages]
+puts $out [format "at fast: %.3f ns after" \
+    [expr {[mean [arrivals $bank_pins min]] - [mean [arrivals $config_pins min]]}]]
+puts $out ""
+close $out
+puts [format "cfg_clk against the crossing bank after %d delay buffers: %.3f ns" $delay_stages $gap_after]
+detailed_placement
+
+# TIMING REPAIR
+# Port budgets count from the tree's mean arrival, so the constraints are read again now. They
+# are read only once after the tree, because an input delay with a reference pin cannot be replaced.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+clock_summary $report
+tee -quiet -append -file $report {report_clock_latency -scenes slow}
+tee -quiet -append -file $report {report_clock_latency -scenes fast}
+
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set hold_cells [expr {[llength [$block getInsts]] - $cells_setup}]
+puts "setup repair added [expr {$cells_setup - $cells_before}] cells, hold repair $hold_cells"
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_supplies
+
+# TIMING
+estimate_parasitics -placement
+set report $build_dir/reports/cts_timing.rpt
+set out [open $report w]
+puts $out "clock gate copies $clones, delay buffers at the cfg_clk root $delay_stages, hold repair cells $hold_cells"
+close $out
+tee -quiet -append -file $report {report_wns -max}
+tee -quiet -append -file $report {report_tns -max}
+tee -quiet -append -file $report {report_worst_slack -min}
+tee -quiet -append -file $report {report_tns -min}
+tee -quiet -append -file $report {report_checks -path_delay max -corner slow -group_path_count 30 -format end}
+tee -quiet -append -file $report {report_checks -path_delay min -corner fast -group_path_count 30 -format end}
+tee -quiet -append -file $report {report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3}
+tee -quiet -append -file $report {report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3}
+tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout}
+tee -quiet -append -file $report {report_design_area}
+report_wns -max
+report_tns -max
+report_worst_slack -min
+report_design_area
+
+save_stage cts
