@@ -3,9 +3,13 @@ design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 patience = 4
 
+# The layout is the final database unless a run names an earlier stage (-D stage=grt).
+[vars]
+stage = "final/sabf"
+
 [files]
 synth = "build/flow/synth/sabf.v"
-odb = "build/flow/final/sabf.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final/sabf.gds"
 
 # MODES
@@ -37,6 +41,12 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through its own two-flop synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every write is a whole word and address bits 1 and 0 are ignored, as the interface note states"
 
 # POWER
 [power]

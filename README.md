@@ -9,18 +9,21 @@ streams each finished group on a 144-bit valid/ready stream. It is one flat IHP 
 
 ![Placed layout (run place-6)](runs/place.png)
 
-The design is **not signed off**. It is placed on its L floorplan; clock tree, routing, GDS and the
-full sign-off run are still to come.
+The design is **not signed off**. It is placed, scan-stitched, clock-tree synthesized and globally
+routed on its L floorplan; detailed routing, GDS and the full sign-off run are still to come.
 
 ## Targets
 
-Figures come from the runs named, made on commit 16e29fc; `runs/` has their records.
+Figures come from the runs named: place-6 on commit 16e29fc, cts-6 and grt-6 on commit 462cfbb, the bench on the current commit. `runs/` has their records.
 
 | target | requirement | measured | run | status |
 |---|---|---|---|---|
 | core clock | 120 MHz at slow, 1.08 V, 125 C, with OCV | setup WNS 0.00 ns, TNS 0.00 ns after placement, ideal clocks | place-6 | met at placement; routed timing open |
 | configuration clock | 60 MHz | worst cfg_clk path +1.09 ns after placement | place-6 | met at placement |
-| hold | met at slow and fast | -0.73 ns at fast with ideal clocks (macro input hold) | place-6 | open: needs the clock tree and hold repair |
+| core clock after the tree | as above | setup WNS 0.00 ns at slow, estimated from global routes | grt-6 | met at global route; routed timing open |
+| hold | met at slow and fast | worst +0.01 ns at fast, estimated from global routes, 805 hold buffers | grt-6 | met at global route; routed timing open |
+| clock trees | balanced across the crossing | clk skew 0.42 ns at slow, cfg_clk within 0.024 ns of clk at the crossing bank | cts-6 | met |
+| routing | no overflow, signals Metal2 to Metal5 | 0 overflow, 3.61 m of wire | grt-6 | met at global route |
 | throughput | one firing per 1,100 cycles, bit-exact | `bench_firing_cycles` 1100, every run bit-exact | signoff bench | met |
 | standard cells | about 31,000 (estimate) | 32,261 logic cells at synthesis; 43,236 instances placed | synth-6, place-6 | six lanes chosen as nearest |
 | utilization | 52% at floorplan | 52.01% over the L core | place-6 | met |
@@ -28,7 +31,7 @@ Figures come from the runs named, made on commit 16e29fc; `runs/` has their reco
 | edges | ADC on notch, stream north, AXI/clocks/reset/scan west | checked by `scripts/check_floorplan.tcl` | place-6 | met |
 | layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | checked by `scripts/check_floorplan.tcl` | place-6 | met at placement |
 | clock gating | at least 85% of flops behind gates | 98.6% (5,910 of 5,991) | place-6 | met |
-| scan | full scan, modes func and shift | all flops are scan cells; chains not stitched | place-6 | open |
+| scan | full scan, modes func and shift | 8 chains through all 5,991 flops (7 on clk, 1 on cfg_clk); shift simulation passes | cts-6 | met; shift-mode timing open |
 | idle power | at most 18% of full load | not measured | | open |
 | static IR drop | at most 3% per rail | not measured | | open |
 | DRC, LVS, antennas | clean | not run | | open |
@@ -38,11 +41,13 @@ Figures come from the runs named, made on commit 16e29fc; `runs/` has their reco
 Closed: the specification and interface note (`doc/`), the review table with R1 to R10 and the
 second review's S1 to S6, the reference model, the complete RTL at six lanes, a self-checking bench
 of eleven runs that passes bit-exact on the RTL, mutation testing (48 of 50 mutants caught; the two
-survivors change nothing at the ports), constraints for `func` and `shift`, and the flow through
-placement with WNS 0.00 ns.
+survivors change nothing at the ports), line and branch coverage of 100% (not yet in CI),
+constraints for `func` and `shift`, and the flow through global route with WNS 0.00 ns and no
+overflow. The four-state simulation and the scan shift simulation pass. Gate-level simulation of
+the bench on the synthesized and globally routed netlists passes (`signoff run --only gatesim`).
 
-Open: scan stitching, clock trees, routing, GDS, hand-off views, the full `signoff run`, coverage in
-CI, RTL freeze, idle power and IR drop. Items that fail in a full sign-off run are not yet listed in
+Open: detailed routing, GDS, hand-off views, the full `signoff run`, coverage in CI, RTL freeze,
+idle power and IR drop. Items that fail in a full sign-off run are not yet listed in
 `signoff/pending`, because no full run has been made.
 
 ## Layout
@@ -56,7 +61,8 @@ CI, RTL freeze, idle power and IR drop. Items that fail in a full sign-off run a
 | `flow/` | synthesis configuration, constraints, OpenROAD stages |
 | `scripts/` | floorplan and scan target check |
 | `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table, run records, layout picture |
+| `tests/` | own checks' benches (four-state, scan shift, power windows) |
+| `runs/` | run table, run records, layout and congestion pictures |
 
 ## Use
 
@@ -69,8 +75,9 @@ It runs the model's self-test, checks that the committed vectors are what the mo
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 runs `signoff run --early` on the placed database and checks the floorplan and scan targets.
 
-Other targets: `make bench`, `make synth`, `make floorplan`, `make pdn`, `make place`, `make early`,
-`make check-floorplan`, `make picture`, `make cases`. Results go to `build/`.
+Other targets: `make bench`, the flow stages `make synth floorplan pdn place scan cts grt route final
+gds`, `make early`, `make check-floorplan`, `make four-state`, `make scan-shift`, `make picture`,
+`make congestion-picture` and `make cases`. Results go to `build/`.
 
 ## Tools
 
