@@ -7,7 +7,7 @@ CONFIG = signoff/sabf.toml
 
 include flow/flow.mk
 
-.PHONY: all cases cases-check check-model bench function early check-floorplan four-state scan-shift picture ci clean
+.PHONY: all cases cases-check check-model bench function early check-floorplan four-state scan-shift idle-power signoff picture ci clean
 
 all: place
 
@@ -47,6 +47,23 @@ four-state:
 SCAN_DB ?= $(FLOW_DIR)/scan.odb
 scan-shift: $(SCAN_DB)
 	$(PYTHON) scripts/scan_shift.py $(SCAN_DB)
+
+# Idle standard-cell power over full load, from the workload's two activity windows.
+POWER_DB ?= $(FLOW_DIR)/final/sabf.odb
+idle-power: $(POWER_DB)
+	$(PYTHON) scripts/idle_power.py $(POWER_DB)
+
+# SIGN-OFF
+# Rebuilds every result from the sources to GDS, then runs the sign-off command and the project's
+# own checks. Every step runs, and the target fails if any of them failed.
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/sabf || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
+	$(MAKE) --no-print-directory idle-power POWER_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 # The picture in runs/ is drawn from the placed database: macros hatched, registers coloured by unit.
 picture: place
