@@ -72,6 +72,7 @@ $(FLOW_DIR)/final/sabf.odb: $(FLOW_DIR)/route.odb flow/final.tcl $(FLOW_COMMON)
 		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/final.log; exit 1; }
 
 # The GDS is streamed by KLayout from the final DEF, with the kit's cell and SRAM layouts merged in.
+# The SRAM layouts hold a few empty bit-kit cells of their own, which the merge is told to accept.
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -85,7 +86,7 @@ $(FLOW_DIR)/final/klayout.lyt: $(FLOW_DIR)/final/sabf.odb
 		--map-files $(FLOW_PLATFORM)/sg13g2.map
 
 $(FLOW_DIR)/final/sabf.gds: $(FLOW_DIR)/final/sabf.odb $(FLOW_DIR)/final/klayout.lyt
-	$(FLOW_TIME) "gds %e s" klayout -zz -rd design_name=sabf -rd in_def=$(FLOW_DIR)/final/sabf.def \
+	$(FLOW_TIME) "gds %e s" env GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_16x2_.*" klayout -zz -rd design_name=sabf -rd in_def=$(FLOW_DIR)/final/sabf.def \
 		-rd in_files="$(FLOW_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(FLOW_DIR)/final/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 \

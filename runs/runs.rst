@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (setup) and the fast
 corner (hold) with 5% OCV and the specification's uncertainty. Before the clock tree, clocks are
-ideal, so hold figures are a guide to the repair to come and not a result. Detailed routing and DRC
-have not been run yet, so that column is empty. The last columns hold the main size figure of the
+ideal, so hold figures are a guide to the repair to come and not a result. The DRC column holds the
+router's own count; the kit's deck is run by ``signoff``. The last columns hold the main size figure of the
 stage.
 
 .. list-table::
@@ -100,3 +100,13 @@ stage.
      -
      - wirelength 3,606,724 um
      - 03-clock-tree-and-global-route.rst
+   * - route-6
+     - 6
+     - detailed route, antennas, fill, GDS
+     - 0.00
+     - 0.00
+     - -0.41 (extracted)
+     -
+     - 0 (router)
+     - wirelength 2,810,813 um
+     - 04-detailed-route.rst
