@@ -110,3 +110,13 @@ stage.
      - 0 (router)
      - wirelength 2,810,813 um
      - 04-detailed-route.rst
+   * - signoff-6
+     - 6
+     - sign-off groups on route-6
+     - -1.326 (max RC)
+     - -12.71
+     - -0.016
+     -
+     - not finished
+     - 850,331 (signoff placement)
+     - 05-first-signoff.rst

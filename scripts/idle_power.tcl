@@ -15,10 +15,10 @@ read_db $::env(IDLE_POWER_DB)
 set block [ord::get_db_block]
 
 # PLAIN INSTANCE NAMES
-# Synthesis names hold brackets, dots and dollar signs, which the simulator writes unescaped into
-# the activity file, and names with a leading underscore are left out of its trace. Both steps give
-# each such instance the same plain name, in the database's own order, so that the file's scopes
-# match this netlist. The database on disk is not written.
+# Synthesis names hold brackets, dots and dollar signs, which the simulator writes unescaped as
+# scopes into its SAIF, and it leaves out names with a leading underscore. Both steps give each such
+# instance the same plain name, in the database's own order, so that the trace matches this
+# netlist. The database on disk is not written.
 set taken {}
 foreach inst [$block getInsts] {
     dict set taken [$inst getName] 1
@@ -71,7 +71,7 @@ set window $::env(IDLE_POWER_WINDOW)
 read_saif -scope $::env(IDLE_POWER_SCOPE) $::env(IDLE_POWER_SAIF)
 report_activity_annotation > $work_dir/$window.annotation.txt
 report_power > $work_dir/$window.power.txt
-report_power -format json > $work_dir/$window.power.json
+report_power -digits 6 -format json > $work_dir/$window.power.json
 
 set macros {}
 foreach inst [$block getInsts] {

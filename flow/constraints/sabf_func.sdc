@@ -11,7 +11,10 @@ set_case_analysis 0 [get_ports scan_mode]
 source flow/constraints/sabf_interfaces.sdc
 
 # SCAN PORTS
-# The chains carry data only in shift mode, which sabf_shift.sdc times. The scan flops' data checks
-# have no condition on the scan enable, so these paths stay live here and are cut.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The tester holds the chain inputs low in functional mode, so no path starts at them.
+set_case_analysis 0 [get_ports scan_in*]
+
+# The chain outputs follow the last register of each chain, which the functional logic uses as
+# well. They carry nothing in this mode, so they are bounded by one clk period without a hold check.
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

@@ -9,21 +9,26 @@ streams each finished group on a 144-bit valid/ready stream. It is one flat IHP 
 
 ![Placed layout (run place-6)](runs/place.png)
 
-The design is **not signed off**. It is placed, scan-stitched, clock-tree synthesized and globally
-routed on its L floorplan; detailed routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. It is routed on its L floorplan and streamed to GDS, and the
+sign-off command has been run on it in groups (`runs/05-first-signoff.rst`). Setup at the slow
+corner misses by 1.33 ns, hold by 0.016 ns, some nets exceed slew and capacitance limits, idle power
+is 18.7% against 18%, and DRC and LVS have not finished; `signoff/pending` lists each miss.
 
 ## Targets
 
-Figures come from the runs named: place-6 on commit 16e29fc, cts-6 and grt-6 on commit 462cfbb, the bench on the current commit. `runs/` has their records.
+Figures come from the runs named: place-6 on commit 16e29fc, cts-6 and grt-6 on commit 462cfbb,
+route-6 and the sign-off groups on commit 2873919, the bench on the current commit. `runs/` has
+their records.
 
 | target | requirement | measured | run | status |
 |---|---|---|---|---|
 | core clock | 120 MHz at slow, 1.08 V, 125 C, with OCV | setup WNS 0.00 ns, TNS 0.00 ns after placement, ideal clocks | place-6 | met at placement; routed timing open |
 | configuration clock | 60 MHz | worst cfg_clk path +1.09 ns after placement | place-6 | met at placement |
-| core clock after the tree | as above | setup WNS 0.00 ns at slow, estimated from global routes | grt-6 | met at global route; routed timing open |
-| hold | met at slow and fast | worst +0.01 ns at fast, estimated from global routes, 805 hold buffers | grt-6 | met at global route; routed timing open |
+| core clock, routed | as above | setup WNS -1.326 ns at slow (sign-off, max RC) | route-6, signoff timing | open (pending) |
+| hold, routed | met at slow and fast | -0.016 ns at fast (sign-off) | route-6, signoff timing | open (pending) |
 | clock trees | balanced across the crossing | clk skew 0.42 ns at slow, cfg_clk within 0.024 ns of clk at the crossing bank | cts-6 | met |
-| routing | no overflow, signals Metal2 to Metal5 | 0 overflow, 3.61 m of wire | grt-6 | met at global route |
+| routing | no overflow, signals Metal2 to Metal5 | 0 overflow; routed with no router or antenna marker, 2.81 m of wire | grt-6, route-6, signoff routing | met |
+| electrical | slew, capacitance, fanout within limits | 46 pins over slew, 34 over capacitance at slow | signoff electrical | open (pending) |
 | throughput | one firing per 1,100 cycles, bit-exact | `bench_firing_cycles` 1100, every run bit-exact | signoff bench | met |
 | standard cells | about 31,000 (estimate) | 32,261 logic cells at synthesis; 43,236 instances placed | synth-6, place-6 | six lanes chosen as nearest |
 | utilization | 52% at floorplan | 52.01% over the L core | place-6 | met |
@@ -32,9 +37,10 @@ Figures come from the runs named: place-6 on commit 16e29fc, cts-6 and grt-6 on 
 | layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | checked by `scripts/check_floorplan.tcl` | place-6 | met at placement |
 | clock gating | at least 85% of flops behind gates | 98.6% (5,910 of 5,991) | place-6 | met |
 | scan | full scan, modes func and shift | 8 chains through all 5,991 flops (7 on clk, 1 on cfg_clk); shift simulation passes | cts-6 | met; shift-mode timing open |
-| idle power | at most 18% of full load | not measured | | open |
-| static IR drop | at most 3% per rail | not measured | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| idle power | at most 18% of full load | 18.7% (12.52 of 66.83 mW, typical corner) | route-6, `make idle-power` | open (pending) |
+| static IR drop | at most 3% per rail | 0.24% (2.88 mV) | signoff ir | met |
+| antennas | clean | none | signoff antenna | met |
+| DRC, LVS | clean | not finished | signoff decks | open (pending) |
 
 ## Closed and open
 
@@ -46,9 +52,12 @@ constraints for `func` and `shift`, and the flow through global route with WNS 0
 overflow. The four-state simulation and the scan shift simulation pass. Gate-level simulation of
 the bench on the synthesized and globally routed netlists passes (`signoff run --only gatesim`).
 
-Open: detailed routing, GDS, hand-off views, the full `signoff run`, coverage in CI, RTL freeze,
-idle power and IR drop. Items that fail in a full sign-off run are not yet listed in
-`signoff/pending`, because no full run has been made.
+Also closed: detailed routing and antennas, the GDS, static IR drop, and in the sign-off command
+size, structure, equivalence with the synthesized netlist and the RTL, crossings, gate-level
+simulation, placement, grid, macros, routing, antenna, power, corners, parasitics, clocks and sdc.
+
+Open: routed setup and hold, electrical limits, idle power, DRC and LVS (all in `signoff/pending`),
+a single whole `signoff run`, hand-off views (LEF, Liberty), coverage in CI and RTL freeze.
 
 ## Layout
 
