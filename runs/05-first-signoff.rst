@@ -4,7 +4,8 @@ First sign-off runs on the routed block
 We ran ``signoff run signoff/sabf.toml`` on ``route-6`` (final database, GDS and netlist from
 ``make final gds``) in four groups side by side, each with its own ``--out``: timing, layout, logic
 with gate simulation, and the decks. No single whole run has been made, so the block has no verdict
-yet, and ``signoff/pending`` lists every miss with its figure.
+yet, and ``signoff/pending`` lists every miss with its figure. The project's scan shift simulation
+passes on the final database (8 chains, 5,991 registers, 74 s).
 
 =========================  ======  ============================================================
 check                      result  figure or note
@@ -22,7 +23,8 @@ clocks, sdc                pass
 constrained, exceptions    fail    scan ports in func mode; fixed in the constraints, see below
 slack                      fail    setup -1.326 ns at slow, hold -0.016 ns at fast
 electrical                 fail    46 pins over slew, 34 over capacitance at slow
-drc, lvs                   open    not finished when this record was written
+lvs                        pass    11 items; the kit's SRAMs are black boxes
+drc                        open    not finished when this record was written
 =========================  ======  ============================================================
 
 From ``build/signoff/timing``::

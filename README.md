@@ -12,7 +12,7 @@ streams each finished group on a 144-bit valid/ready stream. It is one flat IHP 
 The design is **not signed off**. It is routed on its L floorplan and streamed to GDS, and the
 sign-off command has been run on it in groups (`runs/05-first-signoff.rst`). Setup at the slow
 corner misses by 1.33 ns, hold by 0.016 ns, some nets exceed slew and capacitance limits, idle power
-is 18.7% against 18%, and DRC and LVS have not finished; `signoff/pending` lists each miss.
+is 18.7% against 18%, and DRC has not finished; LVS passes. `signoff/pending` lists each miss.
 
 ## Targets
 
@@ -40,7 +40,8 @@ their records.
 | idle power | at most 18% of full load | 18.7% (12.52 of 66.83 mW, typical corner) | route-6, `make idle-power` | open (pending) |
 | static IR drop | at most 3% per rail | 0.24% (2.88 mV) | signoff ir | met |
 | antennas | clean | none | signoff antenna | met |
-| DRC, LVS | clean | not finished | signoff decks | open (pending) |
+| LVS | clean | 11 of 11 items pass | signoff lvs | met |
+| DRC | clean | not finished | signoff drc | open (pending) |
 
 ## Closed and open
 
@@ -54,9 +55,9 @@ the bench on the synthesized and globally routed netlists passes (`signoff run -
 
 Also closed: detailed routing and antennas, the GDS, static IR drop, and in the sign-off command
 size, structure, equivalence with the synthesized netlist and the RTL, crossings, gate-level
-simulation, placement, grid, macros, routing, antenna, power, corners, parasitics, clocks and sdc.
+simulation, LVS, placement, grid, macros, routing, antenna, power, corners, parasitics, clocks and sdc.
 
-Open: routed setup and hold, electrical limits, idle power, DRC and LVS (all in `signoff/pending`),
+Open: routed setup and hold, electrical limits, idle power and DRC (all in `signoff/pending`),
 a single whole `signoff run`, hand-off views (LEF, Liberty), coverage in CI and RTL freeze.
 
 ## Layout
