@@ -1,5 +1,8 @@
 source flow/settings.tcl
 set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+    set build_dir $::env(FLOW_BUILD_DIR)
+}
 file mkdir $build_dir/reports
 
 if {[info exists ::env(NUM_CORES)]} {
@@ -68,9 +71,31 @@ proc check_constraints {report} {
     }
 }
 
+# The platform's wire and layer values are read again for each corner, with the capacitance
+# scaled as sign-off scales the extraction, and with the kit's via resistances.
+proc set_corner_rc {} {
+    set file [open $::platform_dir/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach {corner scale} $::corner_capacitance_scale {
+        foreach line $lines {
+            if {[regexp {^set_(layer|wire)_rc .*-capacitance ([0-9.eE+-]+)} $line -> kind capacitance]} {
+                regsub -- {-capacitance [0-9.eE+-]+} $line "-capacitance [expr {$capacitance * $scale}]" line
+                {*}$line -corner $corner
+            }
+        }
+        dict for {layer ohms} $::cut_resistances {
+            if {[[ord::get_db_tech] findLayer $layer] ne "NULL" && $layer ne "Cont"} {
+                set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -corner $corner
+            }
+        }
+    }
+}
+
 proc load_stage {stage} {
     read_db $::build_dir/$stage.odb
     source $::platform_dir/setRC.tcl
+    set_corner_rc
     set_dont_use $::dont_use_cells
 }
 
@@ -90,4 +115,27 @@ proc check_supplies {} {
 
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
+}
+
+# One extraction with the rules gives the typical corner. The slow and fast files scale every
+# capacitance, to ground and coupling, by the factors that sign-off applies to the same rules. The
+# extraction drops the router's patches from the database in memory, so nothing is saved after it.
+proc extract_corners {prefix} {
+    foreach {layer ohms} $::cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef ${prefix}_typ_1p20V_25C.spef
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        set scale [dict get $::corner_capacitance_scale $corner]
+        adjust_rc -cc_factor $scale -gndc_factor $scale
+        write_spef ${prefix}_$name.spef
+    }
+}
+
+proc read_corner_spefs {prefix} {
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        read_spef -corner $corner ${prefix}_$name.spef
+    }
 }

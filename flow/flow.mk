@@ -57,16 +57,26 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb
 congestion-picture: $(FLOW_DIR)/grt.odb
 	$(KLAYOUT_PYTHON) flow/congestion.py $(FLOW_DIR)/reports/grt_congestion.txt runs/grt_congestion.png
 
-# DETAILED ROUTE AND FINAL VIEWS
-.PHONY: route final gds
+# DETAILED ROUTE, ECO AND FINAL VIEWS
+.PHONY: route eco final gds
 
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final/sabf.odb
 gds: $(FLOW_DIR)/final/sabf.gds
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb
 
-$(FLOW_DIR)/final/sabf.odb: $(FLOW_DIR)/route.odb flow/final.tcl $(FLOW_COMMON)
+# The ECO repairs the routed database against its own extracted parasitics at both corners.
+$(FLOW_DIR)/eco/route_slow_1p08V_125C.spef: $(FLOW_DIR)/route.odb flow/extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/eco
+	$(FLOW_TIME) "extract %e s" env EXTRACT_DB=$(FLOW_DIR)/route.odb EXTRACT_PREFIX=$(FLOW_DIR)/eco/route \
+		$(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_DIR)/logs/extract.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/extract.log; exit 1; }
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco/route_slow_1p08V_125C.spef
+
+$(FLOW_DIR)/final/sabf.odb: $(FLOW_DIR)/eco.odb flow/final.tcl $(FLOW_COMMON)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/final
 	$(FLOW_TIME) "final %e s" $(FLOW_OPENROAD) flow/final.tcl > $(FLOW_DIR)/logs/final.log 2>&1 \
 		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/final.log; exit 1; }

@@ -29,13 +29,15 @@ tee -quiet -append -file $report {report_checks -path_delay max -corner slow -fi
 # REPAIR ON THE GLOBAL ROUTES
 # Placement estimates every net as if it could cross the macros. No signal crosses a macro north to
 # south, so a net between the street and the cells south of a macro row detours by several hundred
-# microns once routed, and its driver is repaired here on the routed length.
-repair_design
+# microns once routed, and its driver is repaired here on the routed length. One long net in ten
+# comes out of detailed routing with over 1.5 times its global-route capacitance, so slew,
+# capacitance and setup are repaired with margins here.
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_overflow_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -setup -repair_tns 100 -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

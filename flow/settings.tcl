@@ -14,6 +14,14 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 
+# PARASITICS
+# Sign-off times the slow corner with max RC and the fast corner with min RC, which are the
+# extraction rules' capacitance x1.12 and x0.88. The flow's estimates and its own extraction are
+# scaled alike, and vias take the kit's resistances (ohms) as sign-off's do.
+set corner_capacitance_scale {slow 1.12 fast 0.88}
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 # CONSTRAINTS
 set flow_sdc flow/constraints/sabf.sdc
 
@@ -75,7 +83,7 @@ set reset_synchronizers {u_core_reset_sync u_cfg_reset_sync}
 set clock_gate_region 150.0           ;# grid square of registers under one clock gate copy
 set clock_gate_max_sinks 32
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer sg13g2_buf_16
+set cts_root_buffer sg13g2_buf_4     ;# also the master of every latency-balancing delay buffer
 set cts_cluster_size 8                ;# the kit's fanout limit
 set cts_cluster_diameter 60
 set cts_macro_cluster_size 4          ;# clock gates and SRAMs
@@ -91,6 +99,9 @@ set hold_buffer_percent 20
 # GLOBAL ROUTE
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_congestion_iterations 50
+set grt_slew_margin 20                ;# percent
+set grt_cap_margin 20                 ;# percent
+set grt_setup_margin 0.3
 
 # DETAILED ROUTE
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -99,3 +110,8 @@ set route_seed 42
 set route_iterations 64
 set antenna_rounds 3
 set antenna_ratio_margin 20
+
+# ECO
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_route_attempts 10
