@@ -6,8 +6,9 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CONFIG = signoff/sabf.toml
 
 include flow/flow.mk
+include flow/views.mk
 
-.PHONY: all cases cases-check check-model bench function early check-floorplan four-state scan-shift idle-power signoff picture ci clean
+.PHONY: all cases cases-check check-model bench function early check-floorplan four-state scan-shift idle-power clock-gating signoff picture ci clean
 
 all: place
 
@@ -29,7 +30,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # PLACED DESIGN
 early: place
@@ -45,13 +46,18 @@ four-state:
 
 # A pattern through every scan chain of a stitched netlist, in shift mode.
 SCAN_DB ?= $(FLOW_DIR)/scan.odb
-scan-shift: $(SCAN_DB)
+scan-shift: | $(SCAN_DB)
 	$(PYTHON) scripts/scan_shift.py $(SCAN_DB)
 
 # Idle standard-cell power over full load, from the workload's two activity windows.
 POWER_DB ?= $(FLOW_DIR)/final/sabf.odb
-idle-power: $(POWER_DB)
+idle-power: | $(POWER_DB)
 	$(PYTHON) scripts/idle_power.py $(POWER_DB)
+
+# Registers behind clock gates, traced from every clock pin back to a gate or a clock port.
+GATING_DB ?= $(FLOW_DIR)/final/sabf.odb
+clock-gating: | $(GATING_DB)
+	GATING_DB=$(GATING_DB) $(FLOW_OPENROAD) scripts/clock_gating.tcl
 
 # SIGN-OFF
 # Rebuilds every result from the sources to GDS, then runs the sign-off command and the project's
@@ -62,6 +68,7 @@ signoff: gds
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
 	$(MAKE) --no-print-directory idle-power POWER_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
+	$(MAKE) --no-print-directory clock-gating GATING_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 

@@ -1,0 +1,128 @@
+Clock gating and idle power
+===========================
+
+Between firings the input is silent and the block waits with its datapath stopped. Nearly every
+register sits behind a clock gate whose enable is the block enable or a unit's own load enable, so
+when the block is idle the clock should reach little more than the tree above the gates. The
+requirements ask for at least 85% of the registers behind clock gates, and for idle standard-cell
+power of at most 18% of the full-load figure.
+
+Clock gates
+-----------
+
+The gates are inferred in synthesis and are not written in the RTL. ``flow/synth.tcl`` runs the
+Yosys ``clockgate`` command after fine synthesis and before the registers are mapped, with the kit's
+``sg13g2_slgcp_1`` (``CLOCK_GATE_CELL`` in ``flow/config.mk``). Every group of at least four
+registers that share a load enable (``CLOCK_GATE_MIN_FLOPS``) gets a gate, with the enable on
+``GATE``. The test enable ``SCE`` is tied low in synthesis and connected to ``scan_en`` in the
+floorplan stage, so every gate is open in shift mode.
+
+Synthesis gives each enable one gate, however far apart its registers are. The largest of the 63
+gates clocked 1,104, 960 and 864 registers spread over more than 1,000 um, and the tree builder
+balanced their deep subtrees with long chains of delay buffers. ``flow/cts.tcl`` therefore clones
+every gate before the tree is built:
+
+- the gate's registers are grouped by the square of a 150 um grid that they sit in
+  (``clock_gate_region`` in ``flow/settings.tcl``);
+- one copy clocks at most 32 registers of a square (``clock_gate_max_sinks``) and is placed at the
+  centre of its registers;
+- every copy shares the enable, ``scan_en`` and clock input of the original.
+
+The 63 gates became 584. The tree builder treats each gate as a macro sink and builds a separate
+tree below it.
+
+Registers without a load enable of their own, and enables that drive fewer than four registers,
+stay on the ungated branch of their clock. On route-6 these are 81 registers: the two reset
+synchronizers, the register port's AXI handshake, state and status registers, the crossing bank's
+registers, the sequencer's state, and the valid flags, memory enables and queue pointers of input
+capture, the echo FIFO, the line memory, the pair table and the output stage.
+
+Gating check
+------------
+
+``make clock-gating`` runs ``scripts/clock_gating.tcl`` on the final database (``GATING_DB`` selects
+another). For every flip-flop and latch of the kit, the script follows the clock pin back through
+any cell with one input and one output (buffers, inverters and delay cells) until it reaches either
+the ``GCLK`` output of a clock gate or a clock port. The gate cells and the SRAM macros are not
+counted. The check fails when fewer than 85% of the registers are gated. It also fails when it
+cannot judge the database, that is when it finds no register, a clock pin or net without a driver,
+or a trace that ends on any other cell (a clock from logic or from a register).
+
+Idle power
+----------
+
+``scripts/idle_power.py`` (``make idle-power``) measures two windows of the testbench's sustained
+workload on the netlist of a database:
+
+- The workload runs on the RTL in Verilator, which records the traffic at the ports and prints the
+  windows. The full-load window runs from the completion of firing 1 to that of firing 33, which
+  is 32 firings at one every 1,100 cycles. The idle window is 5,000 cycles with the input silent,
+  starting 100 cycles after the last group has drained, with the core still armed.
+- The netlist is written from the database and simulated in Verilator with zero-delay cell models,
+  driven by the recorded traffic. Its outputs are compared with the RTL run at every clock edge, and
+  a mismatch stops the measurement.
+- The toggles of each window go to a SAIF file, which OpenROAD reads onto the same database at the
+  typical corner (1.20 V, 25 C), with parasitics extracted from the routing, or estimated from
+  placement before routing.
+- Standard-cell power is the total less the five SRAM macros. The figure is the idle window's
+  standard-cell power over the full-load window's. The script also fails when fewer than 95% of the
+  pins carry simulated activity.
+
+Results
+-------
+
+The gating figures were measured on ``build/flow/final/sabf.odb`` of run route-6, and the power
+figures on the routed database of the same run. A new flow run is in progress, and these figures
+will be replaced by its results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - registers behind clock gates
+     - at least 85%
+     - 98.6% (5,910 of 5,991)
+     - route-6
+   * - ``clk`` registers behind clock gates
+     -
+     - 98.9% (5,743 of 5,805)
+     - route-6
+   * - ``cfg_clk`` registers behind clock gates
+     -
+     - 89.8% (167 of 186)
+     - route-6
+   * - standard-cell power, full load
+     -
+     - 66.829 mW
+     - route-6
+   * - standard-cell power, idle
+     -
+     - 12.520 mW
+     - route-6
+   * - idle over full load
+     - at most 18%
+     - 18.7%
+     - route-6
+
+Idle power over the limit
+-------------------------
+
+Route-6 misses the idle limit by 0.7 points. The idle power is the clock tree above the gates, which
+toggles in every cycle whatever the enables do. With the idle window's activity on the same
+database, it divides as follows:
+
+- 364 ``sg13g2_buf_16`` delay buffers, 333 on ``clk`` and 31 on ``cfg_clk``, which the tree builder
+  inserted above the gates to balance the latency of the gated subtrees: 7.00 mW;
+- 283 ``sg13g2_buf_8`` tree buffers above the gates: 3.52 mW;
+- the 584 clock gates: 1.06 mW;
+- the 5,991 registers: 0.48 mW;
+- the 1,928 ``sg13g2_buf_16`` below the gates: 0.19 mW;
+- every other cell: 0.28 mW.
+
+The gated logic itself is nearly silent, and on the placed database, which has no clock tree, the
+same script reads 1.6%. The always-on delay buffers are therefore the part to remove. The tree must
+reach the gates with far fewer balancing buffers, and the cloning square of 150 um and the tree
+builder's latency balancing are the first settings to revisit.
