@@ -84,7 +84,7 @@ foreach net [$block getNets] {
     set changed [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne $pins}]
     if {!$changed} {
         foreach pin $pins {
-            if {[dict exists $moved [lindex [split $pin /] 0]]} {
+            if {[dict exists $moved [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
                 set changed 1
                 break
             }
@@ -110,51 +110,37 @@ proc antenna_repair {} {
 }
 antenna_repair
 
-# FILL AND DETAILED ROUTE
+# FILL
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 set route_arguments [list -output_drc $build_dir/reports/eco_drc.rpt -or_seed $route_seed \
     -droute_end_iter $route_iterations -verbose 1]
 
-# On a routed block the router can stop with DRT-1231, a pin without an access point, on a net
-# that was not touched but whose pin now sits beside a new cell. That net loses its wires too, and
-# the route starts again.
-proc route_touched_nets {} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
-        set log $::build_dir/reports/eco_route_$attempt.log
-        if {![catch {tee -file $log [list detailed_route {*}$::route_arguments]} message]} {
-            return
-        }
-        set file [open $log]
-        set text [read $file]
-        close $file
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> name]} {
-            utl::error FLW 11 "detailed route stopped: $message"
-        }
-        set split [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            utl::error FLW 12 "detailed route stopped at $name, which is not in the database"
-        }
-        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            utl::error FLW 13 "detailed route stopped at $name, whose net has no wires to remove"
-        }
-        puts "eco: $name has no access point, [$net getName] is routed again"
+# DETAILED ROUTE OF EVERY NET
+# Every signal net is routed again from a new global route, on the repaired placement. A detailed
+# route of only the touched nets, with every other wire in place, stopped on pins without an access
+# point (DRT-1231) on untouched nets, and retries that freed those nets no longer converged.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    utl::error FLW 14 "detailed route stopped $::eco_route_attempts times on pins without access points"
 }
-route_touched_nets
+remove_fillers
+global_route -allow_congestion -verbose -congestion_iterations $grt_congestion_iterations \
+    -congestion_report_file $build_dir/reports/eco_overflow_all.rpt
+antenna_repair
+filler_placement $fill_cells
+global_connect
+detailed_route {*}$route_arguments
+
 set round 0
 while {[check_antennas -report_file $build_dir/reports/eco_antennas.rpt] && $round < $antenna_rounds} {
     remove_fillers
     antenna_repair
     filler_placement $fill_cells
     global_connect
-    route_touched_nets
+    detailed_route {*}$route_arguments
     incr round
 }
 

@@ -114,4 +114,3 @@ set antenna_ratio_margin 20
 # ECO
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-set eco_route_attempts 10
