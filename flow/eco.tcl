@@ -118,20 +118,16 @@ set route_arguments [list -output_drc $build_dir/reports/eco_drc.rpt -or_seed $r
     -droute_end_iter $route_iterations -verbose 1]
 
 # DETAILED ROUTE OF EVERY NET
-# Every signal net is routed again from a new global route, on the repaired placement. A detailed
-# route of only the touched nets, with every other wire in place, stopped on pins without an access
-# point (DRT-1231) on untouched nets, and retries that freed those nets no longer converged.
+# Every signal net is routed again in detail along its global route, which the database keeps, so
+# that the wires follow the routes that the repairs were timed against. A detailed route of only
+# the touched nets, with every other wire in place, stopped on pins without an access point
+# (DRT-1231) on untouched nets, and retries that freed those nets diverged. A new global route of
+# every net instead changed the long nets' detours and lost the repairs (-1.46 ns).
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-remove_fillers
-global_route -allow_congestion -verbose -congestion_iterations $grt_congestion_iterations \
-    -congestion_report_file $build_dir/reports/eco_overflow_all.rpt
-antenna_repair
-filler_placement $fill_cells
-global_connect
 detailed_route {*}$route_arguments
 
 set round 0
