@@ -83,4 +83,26 @@ Power grid
 Metal1 follow-pins feed the rows. TopMetal1 straps of 2.2 um at a 75.6 um pitch run north to south
 over the whole L and are the block's supply pins. Over every macro, Metal5 straps of 2.0 um at a
 15 um pitch cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and reach up to
-TopMetal1. TopMetal2 is left to the chip. Static IR drop has not been analysed yet.
+TopMetal1. TopMetal2 is left to the chip. The sign-off command's IR check reads 0.24% of static drop
+on route-6, fed over the TopMetal1 pins.
+
+Outline at RTL freeze
+---------------------
+
+RTL freeze fixes the outline below. It is what ``flow/floorplan.tcl`` gives for the frozen RTL, read
+from the floorplan database (coordinates in um, counter-clockwise from the origin).
+
+=====================================  ==============================================================
+figure                                 value
+=====================================  ==============================================================
+die polygon                            (0, 0) (1428.48, 0) (1428.48, 574.56) (2142.72, 574.56)
+                                       (2142.72, 1436.40) (0, 1436.40)
+core polygon                           (10.08, 11.34) (1418.40, 11.34) (1418.40, 585.90)
+                                       (2132.64, 585.90) (2132.64, 1425.06) (10.08, 1425.06)
+bounding box W x H                     2,142.72 x 1,436.40 um (W/H 1.49)
+notch                                  714.24 x 574.56 um, south-east
+L area (die)                           2,667,429 um2
+L area (core)                          2,590,332 um2
+utilization at floorplan               52.0% (cells at synthesis with scan flops, and macros)
+=====================================  ==============================================================
+

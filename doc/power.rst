@@ -28,11 +28,11 @@ every gate before the tree is built:
   centre of its registers;
 - every copy shares the enable, ``scan_en`` and clock input of the original.
 
-The 63 gates became 584. The tree builder treats each gate as a macro sink and builds a separate
-tree below it.
+The 63 gates became 591 in run cts-7. The tree builder treats each gate as a macro sink and
+builds a separate tree below it.
 
 Registers without a load enable of their own, and enables that drive fewer than four registers,
-stay on the ungated branch of their clock. On route-6 these are 81 registers: the two reset
+stay on the ungated branch of their clock. On eco-7b these are 81 registers: the two reset
 synchronizers, the register port's AXI handshake, state and status registers, the crossing bank's
 registers, the sequencer's state, and the valid flags, memory enables and queue pointers of input
 capture, the echo FIFO, the line memory, the pair table and the output stage.
@@ -71,9 +71,9 @@ workload on the netlist of a database:
 Results
 -------
 
-The gating figures were measured on ``build/flow/final/sabf.odb`` of run route-6, and the power
-figures on the routed database of the same run. A new flow run is in progress, and these figures
-will be replaced by its results.
+The figures below were measured on the final database of run eco-7b (``make clock-gating`` and
+``make idle-power``). The clock tree is the one of run cts-7, whose delay buffers are
+``sg13g2_buf_4``.
 
 .. list-table::
    :header-rows: 1
@@ -85,34 +85,34 @@ will be replaced by its results.
    * - registers behind clock gates
      - at least 85%
      - 98.6% (5,910 of 5,991)
-     - route-6
+     - eco-7b
    * - ``clk`` registers behind clock gates
      -
      - 98.9% (5,743 of 5,805)
-     - route-6
+     - eco-7b
    * - ``cfg_clk`` registers behind clock gates
      -
      - 89.8% (167 of 186)
-     - route-6
+     - eco-7b
    * - standard-cell power, full load
      -
-     - 66.829 mW
-     - route-6
+     - 49.207 mW
+     - eco-7b
    * - standard-cell power, idle
      -
-     - 12.520 mW
-     - route-6
+     - 6.636 mW
+     - eco-7b
    * - idle over full load
      - at most 18%
-     - 18.7%
-     - route-6
+     - 13.5%
+     - eco-7b
 
-Idle power over the limit
--------------------------
+Delay buffers above the gates
+-----------------------------
 
-Route-6 misses the idle limit by 0.7 points. The idle power is the clock tree above the gates, which
-toggles in every cycle whatever the enables do. With the idle window's activity on the same
-database, it divides as follows:
+Run route-6 missed the idle limit with 18.7% (12.520 of 66.829 mW). The idle power was the clock
+tree above the gates, which toggles in every cycle whatever the enables do. With the idle window's
+activity on the route-6 database, it divided as follows:
 
 - 364 ``sg13g2_buf_16`` delay buffers, 333 on ``clk`` and 31 on ``cfg_clk``, which the tree builder
   inserted above the gates to balance the latency of the gated subtrees: 7.00 mW;
@@ -122,7 +122,9 @@ database, it divides as follows:
 - the 1,928 ``sg13g2_buf_16`` below the gates: 0.19 mW;
 - every other cell: 0.28 mW.
 
-The gated logic itself is nearly silent, and on the placed database, which has no clock tree, the
-same script reads 1.6%. The always-on delay buffers are therefore the part to remove. The tree must
-reach the gates with far fewer balancing buffers, and the cloning square of 150 um and the tree
-builder's latency balancing are the first settings to revisit.
+The tree builder makes every delay buffer, and the root of every gated subtree, of its root
+buffer's master. With ``sg13g2_buf_4`` as the root buffer (``cts_root_buffer`` in
+``flow/settings.tcl``), run cts-7 has 276 smaller delay buffers, and the idle figure fell to 6.636 mW.
+Full-load power fell too, from 66.829 to 49.207 mW, because the 1,928 subtree roots below the gates
+are smaller as well. The clock skew at the slow corner rose from 0.42 to 0.64 ns, and hold repair
+after the tree added 1,046 buffers instead of 727.
