@@ -89,8 +89,10 @@ on route-6, fed over the TopMetal1 pins.
 Outline at RTL freeze
 ---------------------
 
-RTL freeze fixes the outline below. It is what ``flow/floorplan.tcl`` gives for the frozen RTL, read
-from the floorplan database (coordinates in um, counter-clockwise from the origin).
+The RTL is frozen at commit ``d1682bd``, the last commit that changed ``rtl/``. A later RTL change
+needs a reason from a report, a review or a failing test. RTL freeze fixes the outline below. It is
+what ``flow/floorplan.tcl`` gives for the frozen RTL, read from the floorplan database (coordinates
+in um, counter-clockwise from the origin).
 
 =====================================  ==============================================================
 figure                                 value

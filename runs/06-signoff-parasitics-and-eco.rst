@@ -110,3 +110,63 @@ routed length still grew after the ECO's repair. A second ECO round on the eco-7
 run in this pass. The flow's own final report also lists the scan enable's paths into the clock
 gates' ``SCE`` pins (up to -0.75 ns at 120 MHz), which the flow's constraints leave free for hold
 repair; sign-off times them only in shift mode, at 20 MHz, where they pass.
+
+Whole sign-off run on eco-7b
+----------------------------
+
+``signoff run signoff/sabf.toml -j 8`` on the eco-7b database, netlist and GDS (55 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  placement    3 of 3 items passed, 99 s
+    PASS  crossings    3 of 3 items passed, 138 s
+    PASS  antenna      1 of 1 items passed, 148 s
+    PASS  equiv        6 of 6 items passed, 160 s
+    PASS  grid         7 of 7 items passed, 443 s
+    PASS  bench        15 of 15 items passed, 511 s
+    PASS  parasitics   3 of 3 items passed, 533 s
+    OPEN  electrical   11 of 19 items passed, 539 s
+    PASS  corners      12 of 12 items passed, 544 s
+    OPEN  slack        35 of 36 items passed, 546 s
+    PASS  coverage     3 of 3 items passed, 588 s
+    PASS  routing      6 of 6 items passed, 599 s
+    PASS  power        4 of 4 items passed, 627 s
+    PASS  clocks       16 of 16 items passed, 663 s
+    PASS  constrained  19 of 19 items passed, 664 s
+    PASS  exceptions   3 of 3 items passed, 664 s
+    PASS  sdc          21 of 21 items passed, 664 s
+    PASS  macros       11 of 11 items passed, 665 s
+    PASS  gatesim      22 of 22 items passed, 684 s
+    PASS  ir           2 of 2 items passed, 730 s
+    PASS  rtl          6 of 6 items passed, 752 s
+    PASS  mutants      2 of 2 items passed, 806 s
+    PASS  lvs          11 of 11 items passed, 940 s
+    FAIL  drc          3 of 4 items passed, 3315 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL sabf (not signed off): 26 passed; failed: drc; open: slack, electrical, record; ...
+
+The only failed item under ``drc`` is the pending row that the run read, which still named DRC::
+
+    fail pending/*: nothing fails under the pending row sabf:drc: remove the row
+
+Every rule of the kit's main and extra decks gave no marker, and the row has been removed. The open
+items::
+
+    fail setup/func/slow_1p08V_125C: -0.014399 ns (at least 0), u_sequencer.phase$_DFFE_PN0P_/Q to
+         u_window.read_sample[62]$_DFFE_PP_/D; 1 of 12858 endpoints miss, by 0.0144 ns in all
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst _52157_/A1 3.559 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 12 pins over; worst u_sequencer.core_period[0]$_DFFE_PN0P_/Q
+         389.1 fF (at most 300)
+    error run: runs/signoff.csv has no row for sabf: run once with --record, and commit it
+
+The project's own checks on the same database: ``four-state`` passes, ``scan-shift`` passes
+(5,991 registers in 8 chains), ``clock-gating`` reads 98.6%, ``idle-power`` reads 13.5% (6.636 of
+49.207 mW), and ``check-floorplan`` passes on place-7.
+

@@ -103,9 +103,9 @@ stage.
    * - route-6
      - 6
      - detailed route, antennas, fill, GDS
+     - 0.00 (no parasitics read, see 06)
      - 0.00
-     - 0.00
-     - -0.41 (extracted)
+     - -0.41 (no parasitics read)
      -
      - 0 (router)
      - wirelength 2,810,813 um
@@ -120,3 +120,53 @@ stage.
      - not finished
      - 850,331 (signoff placement)
      - 05-first-signoff.rst
+   * - cts-7
+     - 6
+     - clock tree with ``sg13g2_buf_4`` delay buffers, sign-off RC corners
+     - 0.00
+     - 0.00
+     - +0.05
+     -
+     -
+     - 1,046 hold buffers
+     - 06-signoff-parasitics-and-eco.rst
+   * - grt-7
+     - 6
+     - global route, repair with margins at max RC
+     - +0.12
+     - 0.00
+     - +0.01
+     - 0
+     -
+     - wirelength 3,558,261 um
+     - 06-signoff-parasitics-and-eco.rst
+   * - route-7
+     - 6
+     - detailed route, extracted at sign-off's corners
+     - -0.79
+     - -2.50
+     - -0.01
+     -
+     - 0 (router)
+     - 1,469,582
+     - 06-signoff-parasitics-and-eco.rst
+   * - eco-7a
+     - 6
+     - ECO repairs, every net routed again from a new global route
+     - -1.456 (sign-off)
+     - -5.46
+     - met
+     - 0
+     - 0 (router), kit deck clean
+     - 1,470,722
+     - 06-signoff-parasitics-and-eco.rst
+   * - eco-7b
+     - 6
+     - ECO repairs, every net routed again along the kept global routes; whole sign-off run
+     - -0.014 (sign-off)
+     - -0.014
+     - met
+     - 0
+     - 0 (router), kit deck clean
+     - 1,470,297
+     - 06-signoff-parasitics-and-eco.rst
