@@ -2,18 +2,19 @@ Floorplan
 =========
 
 The block is an L-shaped die with a bounding box of about 3:2. The south-east corner, a third of
-the width and 40% of the height, is cut out for the receive AFE interface block. The outline below
-is computed by ``flow/floorplan.tcl`` from the synthesized netlist, so the figures are those of the
-placement run recorded in ``runs/``.
+the width and 40% of the height, is cut out for the receive AFE interface block. The outline was
+derived as below from the netlist at RTL freeze and is a fixed figure of ``flow/settings/floorplan.tcl``
+since then. The floorplan stage fails when cells and macros fill more of the L core than the 52% the
+flow is set for.
 
 Outline
 -------
 
 The L core must hold the standard cells and the macros at 52% utilization. With ``W = 1.5 H``, a
 notch of ``W/3 x 0.4 H`` and core margins of 10.08 um (x) and 11.34 um (y), the L area is about
-``0.867 W H`` less the margins. The script solves for ``H``, rounds it to five rows (so that the notch
-line falls on a row) and ``W`` to three sites (so that ``W/3`` does too), and keeps the rounding that
-leaves ``W/H`` nearest 1.5.
+``0.867 W H`` less the margins. We solved for ``H``, rounded it to five rows (so that the notch line
+falls on a row) and ``W`` to three sites (so that ``W/3`` does too), and kept the rounding that
+leaves ``W/H`` nearest 1.5. The frozen netlist gives the figures below.
 
 =====================================  ===================
 figure                                 six lanes
@@ -31,9 +32,10 @@ The die and core are polygons given to ``initialize_floorplan``. Rows stop 15 um
 Macros
 ------
 
-The four 512x64 macros sit in two rows along the long arm and face a street between them. The
-macros keep their pins on the street side, so the north row is in R0 (pins down) and the south row
-in MX (pins up). None is turned by 90 degrees.
+The two 512x64 macros that hold the first 128 bits of the line memory sit in the north corners, pins
+down (R0). The pair table sits at the east end of the notch line and the echo buffer in the short
+arm against the notch, both pins up (MX). The third line-memory macro holds only bits 128 to 143 and
+sits in the south-west corner of the short arm, pins up. None is turned by 90 degrees.
 
 ==================  ========================  ===========  =====================================
 instance            place                     orientation  reason
@@ -41,8 +43,8 @@ instance            place                     orientation  reason
 u_line_memory_1     north-west corner         R0           bits 64 to 127, shared by lanes 2 and 3,
                                                            next to both other line-memory macros
 u_line_memory_0     north-east corner         R0           bits 0 to 63
-u_line_memory_2     west end of the notch     MX           bits 128 to 143
-                    line
+u_line_memory_2     south-west corner of the  MX           bits 128 to 143, out of the window's
+                    short arm                              data flow
 u_pair_table        east end of the notch     MX           next to the sequencer and the lanes
                     line
 u_echo_buffer       south edge, against the   MX           beside capture and the ADC pins
@@ -53,16 +55,30 @@ The plan put ``u_line_memory_0`` in the north-west. With eight lanes, a lane who
 two macros then had its saturating sum run diagonally across the street (-0.81 ns at placement), so
 the two north macros were swapped (see ``runs/02-placement.rst``).
 
-Street, window and channel
---------------------------
+``u_line_memory_2`` first sat at the west end of the notch line. Every run from place-8 to eco-7b
+then had its worst paths in the window's read port, from the sequencer's phase and the lanes' read
+indices to ``u_window.read_sample``. The placer wrapped the window's registers round that macro, half
+in the street above it and half in the short arm below, so the read-port paths detoured round a
+macro that at six lanes holds 16 bits, and the congestion map's one hot spot was the west end of the
+gap between the macros. In the south-west corner the macro leaves the middle of the block to the
+window, so that interpolator, window, read ports and lanes lie in one line from the echo buffer to
+the street (``runs/07-floorplan-and-closure.rst``). Its 16 read registers and their sums then lie
+far from the lanes. Those paths have a whole cycle from register to register, and they were not the
+worst at placement.
 
-The street between the rows is about 450 um tall. It holds the lanes, the read and write registers
-of the line memory along the macro pin edges, the output stage under the north pins and the register
-port with its crossing bank at the west end. The window, its read ports and the interpolator sit in
-the southern part of the long arm, below and in the gap of the south row, with the echo buffer and
-capture near the notch. A 50 um channel at the west end of the south row's gap is kept free of cells
-by a placement blockage for north-south wiring, because no signal can cross a macro north to south
-(Metal5 is horizontal and TopMetal1 carries power).
+Street, window and read registers
+---------------------------------
+
+The street between the north macros and the pair table holds the lanes, the output stage under the
+north pins and the register port with its crossing bank at the west end. The window and its read
+ports fill the west of the middle, with the interpolator below them and the echo buffer and capture
+near the notch. No channel blockage is needed now that the middle row has one macro.
+
+The line memory's read data is registered at the macros' pin edge, so that the line memory's timing
+starts at the pins. The placement stage moves the 144 read registers in front of their pins after
+global placement and holds them there with a region, a band 20 um deep beyond the 15 um halo, which
+every later legalization keeps. ``scripts/check_floorplan.tcl`` holds each of them to 40 um of its
+pin (halo, band and half a register).
 
 Pins
 ----
@@ -76,6 +92,26 @@ ports                                         edge                          laye
                                               macros
 ``adc_*``                                     the notch's west-facing edge  Metal3
 ============================================  ============================  =========
+
+Clock tree
+----------
+
+The clock gates are cloned so that each copy drives at most 32 registers of one 150 um grid square,
+and a copy of fewer than 8 joins the nearest copy of the same gate. The tree builder then builds
+both trees with ``sg13g2_buf_4`` at the root and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` below, without
+its own latency balancing. Its balancing sizes delay chains from an estimate of one buffer's delay
+that doubles with wire and load, and on run 7 it left gate copies up to 0.4 ns either side of its
+target. Instead, the clock tree stage measures the arrival of every sink group (the registers of a
+gate copy, and the other registers and the SRAMs grouped by driving net) and delays each group that
+is more than 0.05 ns early against the mean of the clock's gated registers, one ``sg13g2_buf_2`` a
+round. ``cfg_clk`` is then aligned to ``clk`` at the crossing bank.
+
+We aim for a skew of at most 0.08 ns at the fast corner between the registers and SRAMs of ``clk``,
+so that a register-to-register link without logic needs no hold buffer. Such a link has 0.14 ns of
+clock-to-output and 0.09 ns of negative hold time at fast. Less the 0.05 ns hold uncertainty, 0.02 ns
+of OCV on the unshared clock paths and the flow's 0.08 ns hold margin, 0.08 ns is left for skew.
+Fast latency is 0.41 times slow latency, so this is 0.20 ns at slow, within the 0.25 ns setup
+uncertainty. ``scripts/clock_latency.tcl`` reports latency by sink group at both corners.
 
 Power grid
 ----------

@@ -48,10 +48,7 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The L core must hold the cells and macros at the set utilization. H moves in steps of five rows
-# so that 0.4 H and the core edges fall on rows, and W in steps of three sites so that W / 3 does
-# too. Of the two heights on the grid around the exact one, the one that keeps W / H nearer to
-# 1.5 is taken, and W is then solved for the utilization.
+# The L is fixed at RTL freeze. The floorplan document derives it from the frozen netlist's area.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -61,27 +58,6 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set notch_share [expr {$notch_width_share * $notch_height_share}]
-set quadratic_a [expr {$aspect_ratio - $notch_share * $aspect_ratio}]
-set quadratic_b [expr {-2.0 * ($aspect_ratio * $core_margin_y + $core_margin_x)}]
-set quadratic_c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
-set height [expr {(-$quadratic_b + sqrt($quadratic_b ** 2 - 4.0 * $quadratic_a * $quadratic_c)) / (2.0 * $quadratic_a)}]
-set height_step [expr {5 * $row_height}]
-set width_step [expr {3 * $site_width}]
-set best_error inf
-foreach candidate [list [expr {floor($height / $height_step)}] [expr {ceil($height / $height_step)}]] {
-    set candidate_height [expr {$candidate * $height_step}]
-    set candidate_width [expr {($core_target + 2.0 * $core_margin_x * ($candidate_height - 2.0 * $core_margin_y)) \
-        / ($candidate_height - 2.0 * $core_margin_y - $notch_share * $candidate_height)}]
-    set candidate_width [expr {round($candidate_width / $width_step) * $width_step}]
-    set error [expr {abs($candidate_width / $candidate_height - $aspect_ratio)}]
-    if {$error < $best_error} {
-        set best_error $error
-        set die_height [expr {round($candidate_height * 100) / 100.0}]
-        set die_width [expr {round($candidate_width * 100) / 100.0}]
     }
 }
 set notch_width [expr {$die_width * $notch_width_share}]
@@ -140,17 +116,12 @@ foreach {name pattern orientation anchors} $macro_plan {
 }
 
 # KEEP-OUTS
-# Rows are cut around each macro by the halo, and a channel through the gap of the south row is
-# kept free of cells for north-south wiring past the window.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-lassign [dict get $macro_boxes line_memory_2] - channel_y1 channel_x1 channel_y2
-set channel_x1 [expr {$channel_x1 + $macro_halo}]
-create_blockage -region [list $channel_x1 $channel_y1 [expr {$channel_x1 + $channel_width}] $channel_y2]
 
 # PINS
-# Pins of 1 um length go on tracks inside the outline, spread evenly along their edge: line stream between the north macros,
-# register port, clocks, resets and scan across the street's height on the west edge, and ADC
-# inputs on the notch's west-facing edge above the echo buffer.
+# Pins of 1 um length go on tracks inside the outline, spread evenly along their edge: line stream
+# between the north macros, register port, clocks, resets and scan across the street's height on
+# the west edge, and ADC inputs on the notch's west-facing edge above the echo buffer.
 proc ports_matching {patterns {order -increasing}} {
     set names {}
     foreach pattern $patterns {
@@ -178,7 +149,7 @@ proc place_edge_pins {names layer edge inward first last} {
         incr index
     }
 }
-set street_bottom [expr {[lindex [dict get $macro_boxes line_memory_2] 3] + $macro_halo}]
+set street_bottom [expr {[lindex [dict get $macro_boxes pair_table] 3] + $macro_halo}]
 set north_west [dict get $macro_boxes line_memory_1]
 set north_east [dict get $macro_boxes line_memory_0]
 set street_top [expr {[lindex $north_west 1] - $macro_halo}]
@@ -231,5 +202,8 @@ foreach {label value} [list \
     puts "$label $value"
 }
 close $report
+if {100.0 * ($cell_area + $macro_area) / $core_area > 100.0 * $core_utilization + 0.5} {
+    utl::error FLW 9 "cells and macros fill more of the fixed L core than the flow is set for ($core_utilization)"
+}
 
 save_stage floorplan

@@ -7,6 +7,60 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 global_placement -density $place_density -routability_driven -timing_driven -pad_left 1 -pad_right 1
 check_constraints $build_dir/reports/place_constraints.rpt
 
+# LINE-MEMORY READ REGISTERS
+# The line memory's read data is registered at the macros' pin edge, so each macro's read
+# registers are moved in front of their pins and held to a band there by a region. The global
+# placer diverged with the regions in place (GPL-0304), so they are made after it, and the
+# detailed placer keeps the registers inside them from here on.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {name pattern orientation anchors} $macro_plan {
+    if {![string match line_memory_* $name]} {
+        continue
+    }
+    set macro [lindex [get_cells -hierarchical $pattern] 0]
+    set macro [$block findInst [get_full_name $macro]]
+    set registers {}
+    foreach pin [$macro getITerms] {
+        if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$pin getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+                lappend registers [list [$load getInst] [lindex [$pin getAvgXY] 1]]
+            }
+        }
+    }
+    if {![llength $registers]} {
+        utl::error FLW 10 "$name: no read register on the macro's data outputs"
+    }
+    set box [$macro getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set band [expr {round($read_register_band * $dbu)}]
+    if {$orientation eq "R0"} {
+        set y2 [expr {[$box yMin] - $halo}]
+        set y1 [expr {$y2 - $band}]
+    } else {
+        set y1 [expr {[$box yMax] + $halo}]
+        set y2 [expr {$y1 + $band}]
+    }
+    set region [odb::dbRegion_create $block ${name}_read]
+    odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+    set group [odb::dbGroup_create $region ${name}_read]
+    foreach entry $registers {
+        lassign $entry register pin_x
+        $group addInst $register
+        set width [[$register getMaster] getWidth]
+        $register setLocation [expr {$pin_x - $width / 2}] [expr {($y1 + $y2) / 2}]
+    }
+    puts "$name: [llength $registers] read registers held to [format %.1f $read_register_band] um in front of the pins"
+}
+
+# TIE CELLS
+# Synthesis gives every constant pin a tie cell of its own, mostly the reset pins of registers
+# without a reset. Nearby pins now share one.
+source flow/tie_share.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

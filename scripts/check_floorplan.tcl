@@ -68,16 +68,20 @@ proc utilization {block} {
 set floorplan_block [open_block $floorplan_path]
 lassign [utilization $floorplan_block] core_area floorplan_utilization
 set target [expr {100.0 * $core_utilization}]
-if {abs($floorplan_utilization - $target) > 0.5} {
-    fail [format "utilization at floorplan %.2f%% over the L core, target %.1f%%" $floorplan_utilization $target]
+if {$floorplan_utilization > $target + 0.5} {
+    fail [format "utilization at floorplan %.2f%% over the L core, above the %.1f%% the flow is set for" \
+        $floorplan_utilization $target]
 } else {
-    pass [format "utilization at floorplan %.2f%% over the L core of %.0f um2" $floorplan_utilization $core_area]
+    pass [format "utilization at floorplan %.2f%% over the L core of %.0f um2 (at most %.1f%%)" \
+        $floorplan_utilization $core_area $target]
 }
 set block [open_block $placed_path]
 lassign [utilization $block] - placed_utilization
 pass [format "utilization after placement %.2f%% (reported)" $placed_utilization]
 
 # OUTLINE
+set frozen_width $die_width
+set frozen_height $die_height
 set die [box_microns $block [$block getDieArea]]
 lassign $die - - die_width die_height
 set die_points [[$block getDieAreaPolygon] getPoints]
@@ -102,7 +106,7 @@ foreach {x y} $expected_outline {
     set outline_ok [expr {$outline_ok && $found}]
 }
 set ratio [expr {$die_width / $die_height}]
-if {!$outline_ok || abs($ratio - $aspect_ratio) > 0.02} {
+if {!$outline_ok || abs($ratio - $aspect_ratio) > 0.02 || !([near $die_width $frozen_width] && [near $die_height $frozen_height])} {
     fail "outline is not the L of [format %.1f $die_width] x [format %.1f $die_height] um with the south-east notch (points $outline)"
 } else {
     pass [format "L outline %.2f x %.2f um (W/H %.3f), notch %.2f x %.2f um" $die_width $die_height $ratio \
@@ -180,24 +184,6 @@ if {$rows_in_halo} {
 } else {
     pass "rows keep $macro_halo um from every macro"
 }
-set channel {}
-if {[dict exists $macro_boxes line_memory_2] && [dict exists $macro_boxes pair_table]} {
-    lassign [dict get $macro_boxes line_memory_2] - gap_bottom gap_west gap_top
-    set gap_east [lindex [dict get $macro_boxes pair_table] 0]
-    foreach blockage [$block getBlockages] {
-        lassign [box_microns $block [$blockage getBBox]] x1 y1 x2 y2
-        if {![$blockage isSoft] && $x1 >= $gap_west && $x2 <= $gap_east && $x2 - $x1 >= $channel_width - 0.01
-            && $y1 <= $gap_bottom + 0.01 && $y2 >= $gap_top - 0.01} {
-            set channel [list $x1 $y1 $x2 $y2]
-        }
-    }
-}
-if {![llength $channel]} {
-    fail "no $channel_width um channel blockage through the gap of the south macro row"
-} else {
-    lappend keep_outs $channel
-    pass "channel blockage [format {%.1f to %.1f} [lindex $channel 0] [lindex $channel 2]] um in the south row's gap"
-}
 set cells_in_keep_outs 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
@@ -211,9 +197,55 @@ foreach inst [$block getInsts] {
     }
 }
 if {$cells_in_keep_outs} {
-    fail "$cells_in_keep_outs cells lie in macro halos or the channel"
+    fail "$cells_in_keep_outs cells lie in macro halos"
 } else {
-    pass "no cell in a macro halo or the channel"
+    pass "no cell in a macro halo"
+}
+
+# LINE-MEMORY READ REGISTERS
+# Each register on a line-memory macro's data output must stay within reach of the pin.
+set far_registers {}
+set read_registers 0
+set farthest 0.0
+dict for {name box} $macro_boxes {
+    if {![string match line_memory_* $name]} {
+        continue
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getBBox] ne "" && [[$inst getMaster] isBlock]
+            && [near [microns $block [[$inst getBBox] xMin]] [lindex $box 0]]
+            && [near [microns $block [[$inst getBBox] yMin]] [lindex $box 1]]} {
+            set macro $inst
+        }
+    }
+    foreach pin [$macro getITerms] {
+        if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$pin getAvgXY] - pin_x pin_y
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load getInst] eq $macro || [$load isOutputSignal]} {
+                continue
+            }
+            if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+                lappend far_registers "[[$load getInst] getName]/[[$load getMTerm] getName] is not a register's D pin"
+                continue
+            }
+            incr read_registers
+            lassign [$load getAvgXY] - load_x load_y
+            set distance [microns $block [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $read_register_reach} {
+                lappend far_registers "[[$load getInst] getName] [format %.1f $distance] um from $name"
+            }
+        }
+    }
+}
+if {$read_registers == 0 || [llength $far_registers]} {
+    fail "$read_registers line-memory read registers, [llength $far_registers] beyond $read_register_reach um of their pin or not registers: [lrange $far_registers 0 4]"
+} else {
+    pass [format "%d line-memory read registers on the macros' data outputs, at most %.1f um from their pin (limit %.1f)" \
+        $read_registers $farthest $read_register_reach]
 }
 
 # PINS
@@ -227,7 +259,7 @@ proc side_of {name} {
     }
     return none
 }
-set street_bottom [expr {[lindex [dict get $macro_boxes line_memory_2] 3] + $macro_halo}]
+set street_bottom [expr {[lindex [dict get $macro_boxes pair_table] 3] + $macro_halo}]
 set north_boxes [list [dict get $macro_boxes line_memory_0] [dict get $macro_boxes line_memory_1]]
 set street_top [expr {min([lindex $north_boxes 0 1], [lindex $north_boxes 1 1]) - $macro_halo}]
 set output_west [expr {min([lindex $north_boxes 0 2], [lindex $north_boxes 1 2])}]

@@ -82,3 +82,18 @@ load_ff = 10
 [[goal]]
 figure = "bench_firing_cycles"
 max = 1100
+
+# OUTLINE (fixed at RTL freeze: L of 2,142.72 x 1,436.40 um bounding box, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 3077804
+
+[[goal]]
+figure = "die_width_um"
+min = 2142.71
+max = 2142.73
+
+[[goal]]
+figure = "die_height_um"
+min = 1436.39
+max = 1436.41
