@@ -17,47 +17,91 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
+proc centroid {pins} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# A copy with a few registers gets a shallower subtree than the others and is clocked early, so
+# each group below the minimum joins the nearest group of the same gate that still has room and
+# lies within two grid squares.
+proc by_size {a b} {
+    return [expr {[llength $a] - [llength $b]}]
+}
+proc merge_small {groups} {
+    set kept {}
+    set groups [lsort -command by_size $groups]
+    while {[llength $groups] && [llength [lindex $groups 0]] < $::clock_gate_min_sinks} {
+        set members [lindex $groups 0]
+        set groups [lrange $groups 1 end]
+        lassign [centroid $members] x y
+        set best -1
+        set best_distance 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            set other [lindex $groups $i]
+            if {[llength $other] + [llength $members] > $::clock_gate_max_sinks} {
+                continue
+            }
+            lassign [centroid $other] u v
+            set distance [expr {abs($u - $x) + abs($v - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $i
+                set best_distance $distance
+            }
+        }
+        if {$best < 0 || $best_distance > 2 * $::region} {
+            lappend kept $members
+        } else {
+            lset groups $best [concat [lindex $groups $best] $members]
+            set groups [lsort -command by_size $groups]
+        }
+    }
+    return [concat $kept $groups]
+}
+
 set clones 0
 foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
-    set groups [dict create]
+    set squares [dict create]
     foreach pin [$output getITerms] {
         if {[$pin isInputSignal]} {
             lassign [$pin getAvgXY] - x y
-            dict lappend groups [list [expr {int($x / $region)}] [expr {int($y / $region)}]] $pin
+            dict lappend squares [list [expr {int($x / $region)}] [expr {int($y / $region)}]] $pin
+        }
+    }
+    set groups {}
+    dict for {square pins} $squares {
+        while {[llength $pins]} {
+            lappend groups [lrange $pins 0 [expr {$clock_gate_max_sinks - 1}]]
+            set pins [lrange $pins $clock_gate_max_sinks end]
         }
     }
     set first 1
-    dict for {square pins} $groups {
-        while {[llength $pins]} {
-            set members [lrange $pins 0 [expr {$clock_gate_max_sinks - 1}]]
-            set pins [lrange $pins $clock_gate_max_sinks end]
-            if {$first} {
-                set copy $gate
-                set first 0
-            } else {
-                set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$clones]
-                foreach term {CLK GATE SCE} {
-                    [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
-                }
-                set net [odb::dbNet_create $block [$output getName]_clone_$clones]
-                [$copy findITerm GCLK] connect $net
-                foreach pin $members {
-                    $pin disconnect
-                    $pin connect $net
-                }
-                incr clones
+    foreach members [merge_small $groups] {
+        if {$first} {
+            set copy $gate
+            set first 0
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$clones]
+            foreach term {CLK GATE SCE} {
+                [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
             }
-            set sum_x 0
-            set sum_y 0
+            set net [odb::dbNet_create $block [$output getName]_clone_$clones]
+            [$copy findITerm GCLK] connect $net
             foreach pin $members {
-                lassign [$pin getAvgXY] - x y
-                incr sum_x $x
-                incr sum_y $y
+                $pin disconnect
+                $pin connect $net
             }
-            $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-            $copy setPlacementStatus PLACED
+            incr clones
         }
+        $copy setLocation {*}[centroid $members]
+        $copy setPlacementStatus PLACED
     }
 }
 puts "clock gates: [llength $gates] cloned to [expr {[llength $gates] + $clones}]"
@@ -76,9 +120,111 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_c
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance
+    -distance_between_buffers $cts_buffer_distance -no_insertion_delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc arrivals {pins side} {
+    set times {}
+    foreach pin $pins {
+        lappend times [get_property $pin arrival_${side}_rise]
+    }
+    return $times
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# CLOCK GROUP BALANCE
+# The tree builder's own latency balancing is left off (-no_insertion_delay). It sizes its delay
+# chains from an estimate of the root buffer's delay, which for sg13g2_buf_4 doubles with the wire
+# and load, and the copies it delayed ended up to 0.4 ns either side of its target. Instead, each
+# group of sinks that arrives early is delayed here, one buffer a round, against measured arrivals:
+# the registers of a clock gate copy at its CLK pin, and other registers and the SRAMs at their own
+# clock pins, grouped by the net that drives them. The target is the mean slow arrival of the
+# clock's gated registers before any delay is added.
+set traced_gates [dict create]
+proc nearest_gate {net} {
+    set name [$net getName]
+    if {[dict exists $::traced_gates $name]} {
+        return [dict get $::traced_gates $name]
+    }
+    set gate ""
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set inputs {}
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs $input
+            }
+        }
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            set gate [$inst getName]
+        } elseif {[llength $inputs] == 1} {
+            set gate [nearest_gate [[lindex $inputs 0] getNet]]
+        }
+    }
+    dict set ::traced_gates $name $gate
+    return $gate
+}
+proc sink_groups {clock} {
+    set ::traced_gates [dict create]
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set gate [nearest_gate $net]
+        if {$gate ne ""} {
+            dict lappend groups [list gate $gate] $pin
+        } else {
+            dict lappend groups [list net [$net getName]] $pin
+        }
+    }
+    return $groups
+}
+set pads 0
+set targets [dict create]
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+    set added 0
+    foreach clock {clk cfg_clk} {
+        set groups [sink_groups $clock]
+        if {![dict exists $targets $clock]} {
+            set gated {}
+            dict for {key pins} $groups {
+                if {[lindex $key 0] eq "gate"} {
+                    lappend gated {*}[arrivals $pins max]
+                }
+            }
+            dict set targets $clock [mean $gated]
+        }
+        dict for {key pins} $groups {
+            if {[dict get $targets $clock] - [mean [arrivals $pins max]] <= $clock_pad_tolerance} {
+                continue
+            }
+            lassign $key kind name
+            if {$kind eq "gate"} {
+                set inst [$block findInst $name]
+                set loads [get_pins $name/CLK]
+                set location [centroid [list [$inst findITerm CLK]]]
+            } else {
+                set loads $pins
+                set location [centroid [lmap pin $pins {sta::sta_to_db_pin $pin}]]
+            }
+            insert_buffer -load_pins $loads -buffer_cell $clock_pad_buffer \
+                -location [lmap value $location {expr {double($value) / $dbu}}] \
+                -buffer_name clock_pad_$pads -net_name clock_pad_net_$pads
+            incr pads
+            incr added
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock group balance round $round: $added delay buffers"
+    if {$added == 0} {
+        break
+    }
+}
 
 # CLOCK ARRIVALS
 # Late arrivals are those of the slow corner and early ones those of the fast corner, because the
@@ -92,16 +238,6 @@ proc register_clock_pins {clock {prefix ""}} {
         }
     }
     return $pins
-}
-proc arrivals {pins side} {
-    set times {}
-    foreach pin $pins {
-        lappend times [get_property $pin arrival_${side}_rise]
-    }
-    return $times
-}
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 proc clock_summary {file} {
     set out [open $file a]
@@ -193,7 +329,7 @@ check_supplies
 estimate_parasitics -placement
 set report $build_dir/reports/cts_timing.rpt
 set out [open $report w]
-puts $out "clock gate copies $clones, delay buffers at the cfg_clk root $delay_stages, hold repair cells $hold_cells"
+puts $out "clock gate copies $clones, clock group delay buffers $pads, delay buffers at the cfg_clk root $delay_stages, hold repair cells $hold_cells"
 close $out
 tee -quiet -append -file $report {report_wns -max}
 tee -quiet -append -file $report {report_tns -max}
