@@ -8,7 +8,7 @@ CONFIG = signoff/sabf.toml
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all cases cases-check check-model bench function early check-floorplan four-state scan-shift idle-power clock-gating signoff picture ci clean
+.PHONY: all cases cases-check check-model bench function early check-floorplan four-state scan-shift idle-power clock-gating clock-latency signoff picture routed-picture ci clean
 
 all: place
 
@@ -59,12 +59,18 @@ GATING_DB ?= $(FLOW_DIR)/final/sabf.odb
 clock-gating: | $(GATING_DB)
 	GATING_DB=$(GATING_DB) $(FLOW_OPENROAD) scripts/clock_gating.tcl
 
+# Clock latency by sink group at the slow and fast corners.
+CLOCK_DB ?= $(FLOW_DIR)/cts.odb
+clock-latency: | $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) $(FLOW_OPENROAD) scripts/clock_latency.tcl
+
 # SIGN-OFF
-# Rebuilds every result from the sources to GDS, then runs the sign-off command and the project's
-# own checks. Every step runs, and the target fails if any of them failed.
+# Rebuilds every result from the sources to GDS, then runs the sign-off command, which writes its
+# figures to runs/signoff.csv, and the project's own checks. Every step runs, and the target fails
+# if any of them failed.
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/sabf || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/sabf || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
 	$(MAKE) --no-print-directory idle-power POWER_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
@@ -76,6 +82,10 @@ signoff: gds
 picture: place
 	PICTURE_DB=$(FLOW_DIR)/place.odb PICTURE_BOXES=$(FLOW_DIR)/reports/place_boxes.txt $(FLOW_OPENROAD) flow/picture.tcl
 	$(KLAYOUT_PYTHON) flow/picture.py $(FLOW_DIR)/reports/place_boxes.txt runs/place.png
+
+# The picture of the routed block in the README is drawn from the final GDS.
+routed-picture: $(FLOW_DIR)/final/sabf.gds
+	$(KLAYOUT_PYTHON) flow/routed_picture.py $< runs/routed.png
 
 # CONTINUOUS INTEGRATION
 ci: check-model cases-check four-state function place early check-floorplan

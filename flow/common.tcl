@@ -5,11 +5,9 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 }
 file mkdir $build_dir/reports
 
-if {[info exists ::env(NUM_CORES)]} {
-    set_thread_count $::env(NUM_CORES)
-} else {
-    set_thread_count 8
-}
+# Placement, repair and routing results depend on the thread count, so it is fixed here and
+# not taken from the environment.
+set_thread_count $flow_threads
 
 # LIBRARIES
 define_corners {*}[dict keys $corner_libs]
@@ -135,7 +133,9 @@ proc extract_corners {prefix} {
 }
 
 proc read_corner_spefs {prefix} {
-    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-        read_spef -corner $corner ${prefix}_$name.spef
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} {
+        if {[dict exists $::corner_libs $corner]} {
+            read_spef -corner $corner ${prefix}_$name.spef
+        }
     }
 }

@@ -44,9 +44,20 @@ foreach net [$block getNets] {
 }
 
 # REPAIRS
+# The route stage's antenna diodes count as loads in the timer, though sign-off leaves them out of
+# fanout, and the fanout repair of eco-9a put unloaded-looking sg13g2_buf_1 drivers on them, which
+# routed to 2.8 ns of slew. They are removed here and placed again after the repairs.
 remove_fillers
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $antenna_cell} {
+        odb::dbInst_destroy $inst
+        incr diodes
+    }
+}
+puts "eco: $diodes antenna diodes removed"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 

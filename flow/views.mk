@@ -6,7 +6,7 @@ VIEWS_DB ?= $(FLOW_DIR)/final/sabf.odb
 VIEWS_GDS ?= $(FLOW_DIR)/final/sabf.gds
 VIEWS_NETLIST ?= $(FLOW_DIR)/final/sabf.v
 VIEWS_SPEF ?= $(FLOW_DIR)/final/sabf_%.spef
-VIEWS_INPUTS = flow/views.tcl flow/settings.tcl $(wildcard flow/constraints/*.sdc)
+VIEWS_INPUTS = flow/views.tcl flow/settings.tcl $(wildcard flow/settings/*.tcl) $(wildcard flow/constraints/*.sdc)
 VIEWS_OPENROAD = env VIEW_DB=$(VIEWS_DB) VIEW_SPEF=$(VIEWS_SPEF) VIEW_OUTPUT=$@ $(FLOW_OPENROAD) flow/views.tcl
 
 VIEWS_LIBERTY = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/sabf_%.lib)
