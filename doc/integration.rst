@@ -7,26 +7,83 @@ the chip integration needs to know beyond the ports of :doc:`interface`.
 Outline and neighbours
 ----------------------
 
-The block is an L. The south-east notch, a third of the width and 40% of the height, is left for
-the receive AFE interface block, and the ADC inputs sit on the notch's west-facing edge so that the
-two blocks abut. The line stream leaves on the north edge and the register port, clocks, resets and
-scan on the west edge. The outline is given in :doc:`floorplan`.
+The block is an L with a bounding box of 2,142.72 x 1,436.40 um. The south-east notch, a third of
+the width and 40% of the height (714.24 x 574.56 um), is left for the receive AFE interface block.
+The die polygon and its derivation are given in :doc:`floorplan`.
+
+The AFE interface block sits in the notch and abuts the block along the notch's west side, the
+vertical edge at x = 1,428.48 um. The ADC inputs sit on that edge, so that the AFE block's outputs
+can face them across the abutment. The notch's top edge (y = 574.56 um) carries no
+pin. In the LEF the L is drawn on the OVERLAP layer and no layer is obstructed in the notch, so a
+placer may put the AFE block inside the block's bounding box.
+
+Pins
+----
+
+Every signal pin is a 1 um stub on the die edge, 0.24 um wide. The positions are those of the
+final database of run 9, as ``make views-readback`` read them from the LEF (coordinates in um from
+the block's origin).
+
+==========================================  ====  ==========  =========  ====================
+pins                                        bits  edge        layer      span along the edge
+==========================================  ====  ==========  =========  ====================
+``adc_marker``, ``adc_sample_a``,           26    notch west  Metal3     y = XXX
+``adc_sample_b``, ``adc_valid``
+``line_tdata``, ``line_tvalid``,            149   north       Metal2     x = XXX
+``line_tlast``, ``line_tuser``,
+``line_tready``
+``axi_*``                                   108   west        Metal3     y = XXX
+``clk``, ``cfg_clk``, ``rst_n``,            4     west        Metal3     y = XXX
+``cfg_rst_n``
+``scan_en``, ``scan_mode``, ``scan_in``,    18    west        Metal3     y = XXX
+``scan_out``
+``VDD``, ``VSS``                            2     inside      TopMetal1  straps, see Power
+==========================================  ====  ==========  =========  ====================
 
 Clocks
 ------
 
 ``clk`` (120 MHz) and ``cfg_clk`` (60 MHz) must come from one source, with every rising edge of
-``cfg_clk`` on a rising edge of ``clk``. The block times every path between them as synchronous, so
-the chip's clock tree must keep the two roots within the skew that the block's timing view assumes.
-Neither clock may be stopped while the other domain sends a request, since a request is a toggle
-that the other side must see.
+``cfg_clk`` on a rising edge of ``clk``. Both clocks are declared at their pins from time zero, and
+every path between them is timed as synchronous. The block's timing therefore assumes that the two
+pins see their common edges at the same time, with no skew between the roots. Any skew that the
+chip's tree leaves between the two pins comes out of the slack of the paths that cross between the
+domains (table below). Neither clock may be stopped while the other domain sends a request, since a
+request is a toggle that the other side must see.
+
+Insertion delay from the pin to the registers, with the final parasitics and without derates, from
+the Liberty views of run 9 (the same as the block's own timing, see below):
+
+=================  ===================  ===================
+corner             ``clk``              ``cfg_clk``
+=================  ===================  ===================
+slow_1p08V_125C    XXX to XXX ns        XXX to XXX ns
+fast_1p32V_m40C    XXX to XXX ns        XXX to XXX ns
+=================  ===================  ===================
+
+Worst slack of the paths between the domains on the final database of run 9, in OpenROAD with the
+functional constraints, their 5% OCV derates and the final parasitics:
+
+=========================  ===================  ===================
+paths                      setup at slow (ns)   hold at fast (ns)
+=========================  ===================  ===================
+``clk`` to ``cfg_clk``     XXX                  XXX
+``cfg_clk`` to ``clk``     XXX                  XXX
+=========================  ===================  ===================
+
+A ``cfg_clk`` pin that is late against ``clk`` eats into the hold slack of the first row, and an
+early one into that of the second, so the chip must keep the two pins within XXX ns of each other at
+the fast corner.
 
 Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and may be asserted and released at any
 time, together or alone. Each acts two edges of its own clock after it falls, so its clock must run
-during reset. Software must write ``run`` to 0 and then 1 after a core reset alone.
+during reset. Software must write ``run`` to 0 and then 1 after a core reset alone. Each pin drives
+only the first stage of its synchronizer, which the block bounds itself (one ``clk`` period from the
+pin), so the timing views have no arc on either reset. In shift mode ``scan_mode`` holds both
+synchronizers' outputs inactive.
 
 Port timing
 -----------
@@ -45,21 +102,52 @@ ports               clock       budget outside the block
 ==================  ==========  ===================================
 
 Inputs are assumed driven by ``sg13g2_buf_2`` (``sg13g2_buf_4`` for clocks, resets and scan control)
-and outputs loaded with 10 fF.
+and outputs loaded with 10 fF. At a top level that uses the Liberty views, the block's checks and
+clock-to-output arcs are taken at its clock pins with the insertion delay inside them, so the top's
+budgets count from the clock pins.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``). TopMetal2 is free for the
-chip's grid, which must join the TopMetal1 straps along their length. The static IR drop limit of 3%
-per rail is the block's own share; the chip's drop adds to it.
+The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``), 2.2 um wide at a 75.6 um
+pitch, which run north to south over the whole L (XXX straps of each net in the LEF of run 9).
+TopMetal2 is free for the chip's grid, which must join the TopMetal1 straps along their length.
+
+The specification allows 3% of static IR drop on each rail. The block's sign-off checks its own
+drop, fed at its TopMetal1 pins, against that limit, and read 0.12% (1.46 mV on ``VSS``, 1.18 mV on
+``VDD``) on run eco-7b. The drops of the chip's grid and the block's add, so the chip's own drop at
+the block's straps must stay within 3% less the block's figure. The IR drop of run 9 has not been
+measured.
+
+Metal fill and density
+----------------------
+
+The block is not filled. Its GDS holds no fill shapes on any layer, and the kit's density rules
+were not run on it, since the density of an unfilled block says nothing about the chip. The chip
+fills the block's area with its own fill and runs the density rules over the whole die. Because the
+LEF obstructs every layer up to TopMetal1 over the L, that fill has to be placed on the merged
+layout and not on the abstract.
 
 Test
 ----
 
-In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 20 MHz in phase. Eight
-chains run from ``scan_in[i]`` to ``scan_out[i]``; chain 7 holds the ``cfg_clk`` registers. The
-SRAMs' BIST ports are tied off inside the block.
+The modes are ``func`` and ``shift``. In functional mode ``scan_mode`` and ``scan_en`` must be held
+at 0 and the chain inputs low. In shift mode ``scan_mode`` is 1 and both clocks run at 20 MHz in
+phase. ``scan_en`` is free in shift mode. It is 1 while the chains shift and 0 for capture, and it
+is timed with the scan inputs' budget (10 ns of the 50 ns period). Eight chains run from
+``scan_in[i]`` to ``scan_out[i]``, with the lengths of the scan stage of run 9:
+
+=======  ==========  =======
+chain    clock       flops
+=======  ==========  =======
+0 to 6   ``clk``     XXX
+7        ``cfg_clk`` XXX
+=======  ==========  =======
+
+The SRAM arrays are not on the chains. The SRAM wrappers tie ``A_DLY`` to 1 and every BIST input
+(``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN``, ``A_BIST_BM``) to 0, with the bit mask at all ones, so the macros' BIST cannot be
+reached from the chip and the arrays are tested only through the functional ports.
 
 Hand-off views
 --------------
@@ -88,8 +176,8 @@ LEF abstract
 
 The macro is the 2,142.72 x 1,436.40 um bounding box, and its outline is drawn on the OVERLAP
 layer so that placers see the L and leave the notch to the AFE interface block. Signal pins are on
-Metal3 (west edge and the notch's west-facing edge) and Metal2 (north edge). ``VDD`` and ``VSS``
-are the TopMetal1 straps.
+Metal3 (west edge and the notch's west side) and Metal2 (north edge). ``VDD`` and ``VSS`` are the
+TopMetal1 straps.
 
 - Every layer from Metal1 to TopMetal1 is obstructed over the whole L, except for a window of one
   minimum spacing round each pin. TopMetal2 carries no obstruction, since it belongs to the chip.
@@ -112,27 +200,42 @@ and max clock tree path).
   corner.
 - The 10 fF output loads are cleared and the parasitics read again before the model is written.
   Otherwise every clock-to-output arc carries the load twice (46 ps at the slow corner).
-- ``write_timing_model`` sets the SDC's derates aside, so the models carry no OCV. The chip applies
-  its own derates to the arcs.
 - Input checks are scalar values for an ideal edge at the pin. Scan ports, ``axi_wstrb`` and address
-  bits 1 and 0 have no arcs, since they are held or unread in functional mode. Shift mode is not
-  modelled, so it is timed flat with ``sabf.v``, the SPEF and ``sabf_shift.sdc``.
+  bits 1 and 0 have no arcs, since they are held or unread in functional mode. The resets have no
+  arcs either, and ``scan_out`` has only clock-to-output arcs.
 - ``VDD`` and ``VSS`` are pg_pins at the corner's voltage, and the area is the footprint of the L
   (2,667,429 um2).
 
-The figures below are from the views of run eco-7b. The delay is read with the model as a macro
-in a small top-level netlist, with a 10 fF load on the output.
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ====================================  ==================  ==================
-corner             ``clk`` to ``line_tdata[0]`` (rise)   ``clk`` insertion   ``cfg_clk`` insertion
-=================  ====================================  ==================  ==================
-slow_1p08V_125C    3.017 ns                              2.328 to 3.091 ns   2.625 to 3.447 ns
-typ_1p20V_25C      1.888 ns                              1.492 to 1.930 ns   1.622 to 2.178 ns
-fast_1p32V_m40C    1.268 ns                              1.004 to 1.301 ns   1.065 to 1.467 ns
-=================  ====================================  ==================  ==================
+- OCV. ``write_timing_model`` sets the SDC's derates aside, so the arcs carry none. The chip applies
+  its own derates to the arcs, or times the block flat with ``sabf.v``, the SPEF and
+  ``sabf_func.sdc``, which hold the block's 5% derates.
+- Power. The Liberty views hold no leakage or internal power. The chip's power analysis reads
+  ``sabf.v`` with the SPEF and its own activity, in which the SRAMs come with their own views. On
+  run eco-7b the standard cells drew 49.207 mW at full load and 6.636 mW idle at the typical corner
+  (:doc:`power`).
+- Shift mode. It is not modelled, so it is timed flat with ``sabf.v``, the SPEF and
+  ``sabf_shift.sdc``.
 
-On the views of run route-6 this delay was within 0.2 ps of flat timing of the block without
-drivers or derates at every corner. That comparison was not repeated on eco-7b.
+Read-back
+~~~~~~~~~
+
+``make views-readback`` (``scripts/views_readback.tcl``) reads the views as a top level would, in
+separate OpenROAD sessions for the slow and fast corners. It reads the kit's technology and cell LEF
+with ``sabf.lef`` and holds the macro's size, its OVERLAP shape and every pin's layer and boxes to
+the final database, and checks that no layer is obstructed in the notch. It then instantiates the
+macro in a top whose ports carry the block's pins, reads the corner's Liberty view and the
+functional constraints, and compares the worst setup and hold slack through every port and the
+insertion delay of both clocks with the block's own timing from the final database and that
+corner's SPEF. Both sides leave out the drivers and derates and count the budgets from the clock
+pins. It fails on a missing or extra pin, a moved box, a library of another corner, or a difference
+of more than 5 ps. The resets and ``scan_out``, which only a ``set_max_delay`` bounds, are not
+compared.
+
+On the views of run 9 the largest difference was XXX ps at slow and XXX ps at fast, over XXX port
+checks at each corner, and the insertion delays were equal to 0.1 ps.
 
 Constraints
 ~~~~~~~~~~~

@@ -300,8 +300,10 @@ receiving side, in a bank beside the register port, and the pair table is writte
 registers only. Events that cross (a table access, a status clear) are carried as toggles, so that
 they are taken exactly once whatever the phase of ``cfg_clk``.
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 20 MHz in phase, ``scan_en``
-and ``scan_mode`` are 1, every clock gate is open through its test pin and the resets are held off.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 20 MHz in phase and
+``scan_mode`` is 1, so the resets are held off. ``scan_en`` is 1 while the chains shift, which opens
+every clock gate through its test pin, and 0 for the capture cycle. The tester switches it at the
+shift rate, so it is timed in this mode with the scan ports' budget.
 
 Memories
 --------

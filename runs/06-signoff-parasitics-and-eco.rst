@@ -109,7 +109,9 @@ read one endpoint 14 ps short and 16 pins over their slew or capacitance limits,
 routed length still grew after the ECO's repair. A second ECO round on the eco-7b database was not
 run in this pass. The flow's own final report also lists the scan enable's paths into the clock
 gates' ``SCE`` pins (up to -0.75 ns at 120 MHz), which the flow's constraints leave free for hold
-repair; sign-off times them only in shift mode, at 20 MHz, where they pass.
+repair. That run's sign-off did not time them in either mode, because the functional mode held
+``scan_en`` at 0 and the shift mode held it at 1. The shift mode now leaves ``scan_en`` free, so
+that its paths are timed at 20 MHz against the scan port budget.
 
 Whole sign-off run on eco-7b
 ----------------------------

@@ -3,9 +3,9 @@ set cfg_clk_period 50.0
 source flow/constraints/sabf_clocks.sdc
 
 # SHIFT MODE
-# The chains are selected, every clock gate is open through its test pin and scan_mode holds the
-# reset synchronizers' outputs inactive.
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode holds the reset synchronizers' outputs inactive. scan_en is left free, because the
+# tester switches it between shift and capture at the shift rate, so its paths to the scan cells
+# and the clock gates' test pins are timed here against the scan port budget.
 set_case_analysis 1 [get_ports scan_mode]
 
 source /opt/signoff/sdc.tcl
@@ -19,7 +19,7 @@ set_load 0.010 [all_outputs]
 # Chain 7 holds the cfg_clk registers and chains 0 to 6 the clk registers.
 set core_arrival [at_mean_arrival clk]
 set cfg_arrival [at_mean_arrival cfg_clk]
-set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_arrival -max 10.0 $scan_core_inputs
 set_input_delay {*}$core_arrival -min 0.0 $scan_core_inputs
