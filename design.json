@@ -63,7 +63,8 @@
    "+test=window_miss",
    "+test=full_scale",
    "+test=axi +cfg_phase=1",
-   "+test=reset_core +cfg_phase=1"
+   "+test=reset_core +cfg_phase=1",
+   "+test=timing"
   ]
  },
  "spec": "doc/spec.rst",

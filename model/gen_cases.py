@@ -24,6 +24,10 @@ RECORD_END = 0xFF
 FIRING_PERIOD = 1100
 AFTER_ARMING = 0xFFFF
 
+# step timing: a firing or a drain pass is 512 + L steps of two cycles
+STEPS = DEPTH + 24
+PASS_CYCLES = 2 * STEPS
+
 
 class Random:
     """Counter-based generator, so that the cases do not depend on the Python release."""
@@ -141,9 +145,16 @@ class Case:
         samples, short = model.stored_samples(delivered, self.epochs[epoch], closed_at)
         return Firing(number, samples, table, cut=cut or short, dropped_before=dropped_before)
 
-    def expect(self, groups, epoch, check=True, cut=False):
+    def expect(self, groups, epoch, check=True, cut=False, timing=None):
+        """timing is (first shot of the arming, cycles from the start of its first firing to the
+        start of the pass that streams the group), for a group whose beats the testbench times."""
         for group in groups:
-            self.record(RECORD_GROUP, group.user() | int(check) << 8 | int(cut) << 9 | epoch << 16)
+            value = group.user() | int(check) << 8 | int(cut) << 9 | epoch << 16
+            if timing is not None:
+                first_shot, lead = timing
+                assert 0 <= first_shot < 1 << 16 and 0 < lead < 1 << 32
+                value |= 1 << 10 | lead << 32 | first_shot << 64
+            self.record(RECORD_GROUP, value)
             if check:
                 for word in group.words():
                     self.record(RECORD_WORD, word)
@@ -481,6 +492,31 @@ def full_scale():
     return case
 
 
+# STREAM TIMING ACROSS ARMINGS
+
+def timing():
+    # Markers come faster than the array, so each arming's firings run back to back from the
+    # first, and run clears while the last one runs, so the drain pass follows it at once. Beat k
+    # of a drained group then leaves the same time after the arming's first marker, plus its
+    # passes and 2k cycles, in every arming. The first arming follows a core reset and the later
+    # ones a drain.
+    case = Case("timing", 10)
+    n_echo = 480
+    gap = PASS_CYCLES - 32
+    table = legal_table(case.random, range(4))
+    case.table(table)
+    for count in (2, 3, 2):
+        epoch = case.epoch(n_echo, write=not case.epochs)
+        first = len(case.shots)
+        firings = [case.firing(case.shot(n_echo, gap=gap, sync=number == 0), number, epoch, table)
+                   for number in range(count)]
+        groups, misses = epoch_groups(firings)
+        assert [group.user() for group in groups] == [3] and not any(misses)
+        case.expect(groups, epoch, timing=(first, count * PASS_CYCLES))
+    assert len(case.shots) == 7
+    return case
+
+
 CASES = {
     "workload": workload,
     "stall": stall,
@@ -491,6 +527,7 @@ CASES = {
     "axi": axi,
     "window_miss": window_miss,
     "full_scale": full_scale,
+    "timing": timing,
 }
 
 

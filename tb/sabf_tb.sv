@@ -212,6 +212,9 @@ module sabf_tb;
   logic [1:0] group_user [MAX_GROUPS];
   bit group_check [MAX_GROUPS];
   bit group_cut [MAX_GROUPS];
+  bit group_timed [MAX_GROUPS];
+  longint group_lead [MAX_GROUPS];  // cycles from the arming's first firing to the streaming pass
+  int group_first_shot [MAX_GROUPS];
   int group_base [MAX_GROUPS];
   logic [WIDTH-1:0] expected_word [MAX_GROUPS * DEPTH];
 
@@ -271,6 +274,9 @@ module sabf_tb;
           group_user[group_total] = records[i][1:0];
           group_check[group_total] = records[i][8];
           group_cut[group_total] = records[i][9];
+          group_timed[group_total] = records[i][10];
+          group_lead[group_total] = longint'(records[i][63:32]);
+          group_first_shot[group_total] = int'(records[i][79:64]);
           group_base[group_total] = words;
           group_total++;
         end
@@ -507,6 +513,29 @@ module sabf_tb;
     fail($sformatf("group %0d depth %0d data differs (expected/received):%s", group, word, lanes));
   endfunction
 
+  // STREAM TIMING
+  // Where the model runs an arming's firings and its drain back to back, every pass takes
+  // 512 + L steps and every step two cycles, so beat k of a drained group leaves a fixed time
+  // after the arming's first marker plus the passes before it and 2k cycles. The first timed beat
+  // gives that time and every later one must keep it.
+  bit beat_offset_set = 1'b0;
+  longint beat_offset = 0;
+  int beat_late_group = -1;
+
+  function automatic void check_beat_time(input int group, input int word);
+    longint offset;
+    offset = cycle - shot_start_cycle[group_first_shot[group]] - group_lead[group] - 2 * longint'(word);
+    if (!beat_offset_set) begin
+      beat_offset_set = 1'b1;
+      beat_offset = offset;
+      $display("timing: group %0d word %0d leaves %0d cycles after its passes", group, word, offset);
+    end else if (offset != beat_offset && beat_late_group != group) begin
+      beat_late_group = group;
+      fail($sformatf("group %0d depth %0d leaves %0d cycles after its passes, the first timed beat %0d",
+                     group, word, offset, beat_offset));
+    end
+  endfunction
+
   function automatic void take_word(input logic [WIDTH-1:0] data, input logic last, input logic [1:0] user);
     if (first_word_cycle < 0) begin
       first_word_cycle = cycle;
@@ -521,6 +550,9 @@ module sabf_tb;
     if (user !== group_user[stream_group]) begin
       fail($sformatf("group %0d depth %0d line_tuser %b, expected %b", stream_group, stream_word, user,
                      group_user[stream_group]));
+    end
+    if (group_timed[stream_group]) begin
+      check_beat_time(stream_group, stream_word);
     end
     if (group_check[stream_group]
         && data !== expected_word[group_base[stream_group] + stream_word]) begin
@@ -1705,6 +1737,32 @@ module sabf_tb;
     check_status(32'h8, 32'hFFFF_FFFF, "after the drain");
   endtask
 
+  // Three armings of 2, 3 and 2 firings, each drained right after its last firing. The first
+  // follows the core reset and the others a drain, and all three keep the same beat timing.
+  task automatic test_timing();
+    int firings [3];
+    int first;
+    watchdog_cycles = 25000;
+    firings = '{2, 3, 2};
+    write_table_upfront();
+    first = 0;
+    for (int epoch = 0; epoch < 3; epoch++) begin
+      arm(epoch);
+      release_shot(first);
+      wait_shot_done(first + firings[epoch] - 1);
+      stop_run();
+      wait_groups(epoch + 1);
+      wait_idle();
+      read_expect(FIRING, firing_value(firings[epoch], firings[epoch] - 1), OKAY);
+      read_expect(PERIOD, 32'd1072, OKAY);
+      first += firings[epoch];
+    end
+    check_status(32'h1 << MISSING_BIT, 32'hFFFF_FFFF, "after the last drain");
+    if (!beat_offset_set) begin
+      fail("no timed beat");
+    end
+  endtask
+
   // MAIN
   initial begin : main
     rst_n = 1'b0;
@@ -1745,6 +1803,7 @@ module sabf_tb;
       "axi": test_axi();
       "window_miss": test_window_miss();
       "full_scale": test_full_scale();
+      "timing": test_timing();
       default: fail("unknown test");
     endcase
     wait_cycles(1500);
