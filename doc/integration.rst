@@ -13,29 +13,29 @@ The die polygon and its derivation are given in :doc:`floorplan`.
 
 The AFE interface block sits in the notch and abuts the block along the notch's west side, the
 vertical edge at x = 1,428.48 um. The ADC inputs sit on that edge, so that the AFE block's outputs
-can face them across the abutment. The notch's top edge (y = 574.56 um) carries no
-pin. In the LEF the L is drawn on the OVERLAP layer and no layer is obstructed in the notch, so a
-placer may put the AFE block inside the block's bounding box.
+can face them across the abutment. The notch's top edge (y = 574.56 um) carries no pin. In the
+LEF the L is drawn on the OVERLAP layer and no layer is obstructed in the notch, so a placer may put
+the AFE block inside the block's bounding box.
 
 Pins
 ----
 
-Every signal pin is a 1 um stub on the die edge, 0.24 um wide. The positions are those of the
-final database of run 9, as ``make views-readback`` read them from the LEF (coordinates in um from
-the block's origin).
+Every signal pin is a stub 1 um deep and 0.24 um wide on the die edge. The spans below are those of
+the pin centres in the LEF of run 9b, which ``make views-readback`` found equal to the final database
+(coordinates in um from the block's origin).
 
 ==========================================  ====  ==========  =========  ====================
 pins                                        bits  edge        layer      span along the edge
 ==========================================  ====  ==========  =========  ====================
-``adc_marker``, ``adc_sample_a``,           26    notch west  Metal3     y = XXX
+``adc_marker``, ``adc_sample_a``,           26    notch west  Metal3     y = 224.28 to 553.14
 ``adc_sample_b``, ``adc_valid``
-``line_tdata``, ``line_tvalid``,            149   north       Metal2     x = XXX
+``line_tdata``, ``line_tvalid``,            149   north       Metal2     x = 811.20 to 1,331.52
 ``line_tlast``, ``line_tuser``,
 ``line_tready``
-``axi_*``                                   108   west        Metal3     y = XXX
-``clk``, ``cfg_clk``, ``rst_n``,            4     west        Metal3     y = XXX
+``axi_*``                                   108   west        Metal3     y = 853.02 to 1,204.14
+``clk``, ``cfg_clk``, ``rst_n``,            4     west        Metal3     y = 1,207.08 to 1,217.16
 ``cfg_rst_n``
-``scan_en``, ``scan_mode``, ``scan_in``,    18    west        Metal3     y = XXX
+``scan_en``, ``scan_mode``, ``scan_in``,    18    west        Metal3     y = 793.80 to 849.66
 ``scan_out``
 ``VDD``, ``VSS``                            2     inside      TopMetal1  straps, see Power
 ==========================================  ====  ==========  =========  ====================
@@ -52,27 +52,27 @@ domains (table below). Neither clock may be stopped while the other domain sends
 request is a toggle that the other side must see.
 
 Insertion delay from the pin to the registers, with the final parasitics and without derates, from
-the Liberty views of run 9 (the same as the block's own timing, see below):
+the Liberty views of run 9b (the same as the block's own timing, see below):
 
 =================  ===================  ===================
 corner             ``clk``              ``cfg_clk``
 =================  ===================  ===================
-slow_1p08V_125C    XXX to XXX ns        XXX to XXX ns
-fast_1p32V_m40C    XXX to XXX ns        XXX to XXX ns
+slow_1p08V_125C    2.243 to 2.473 ns    2.439 to 2.526 ns
+fast_1p32V_m40C    0.951 to 1.046 ns    0.981 to 1.026 ns
 =================  ===================  ===================
 
-Worst slack of the paths between the domains on the final database of run 9, in OpenROAD with the
+Worst slack of the paths between the domains on the final database of run 9b, in OpenROAD with the
 functional constraints, their 5% OCV derates and the final parasitics:
 
 =========================  ===================  ===================
 paths                      setup at slow (ns)   hold at fast (ns)
 =========================  ===================  ===================
-``clk`` to ``cfg_clk``     XXX                  XXX
-``cfg_clk`` to ``clk``     XXX                  XXX
+``clk`` to ``cfg_clk``     4.896                0.121
+``cfg_clk`` to ``clk``     3.526                0.128
 =========================  ===================  ===================
 
 A ``cfg_clk`` pin that is late against ``clk`` eats into the hold slack of the first row, and an
-early one into that of the second, so the chip must keep the two pins within XXX ns of each other at
+early one into that of the second, so the chip must keep the two pins within 0.12 ns of each other at
 the fast corner.
 
 Resets
@@ -81,9 +81,9 @@ Resets
 ``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and may be asserted and released at any
 time, together or alone. Each acts two edges of its own clock after it falls, so its clock must run
 during reset. Software must write ``run`` to 0 and then 1 after a core reset alone. Each pin drives
-only the first stage of its synchronizer, which the block bounds itself (one ``clk`` period from the
-pin), so the timing views have no arc on either reset. In shift mode ``scan_mode`` holds both
-synchronizers' outputs inactive.
+only the first stage of its synchronizer, and the block bounds that path to one ``clk`` period
+without a hold check. The Liberty views turn the bound into a setup check against the reset's own
+clock, with no hold check. In shift mode ``scan_mode`` holds both synchronizers' outputs inactive.
 
 Port timing
 -----------
@@ -110,23 +110,23 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``), 2.2 um wide at a 75.6 um
-pitch, which run north to south over the whole L (XXX straps of each net in the LEF of run 9).
+pitch, which run north to south over the whole L (28 straps of each net in the LEF of run 9b).
 TopMetal2 is free for the chip's grid, which must join the TopMetal1 straps along their length.
 
 The specification allows 3% of static IR drop on each rail. The block's sign-off checks its own
 drop, fed at its TopMetal1 pins, against that limit, and read 0.12% (1.46 mV on ``VSS``, 1.18 mV on
 ``VDD``) on run eco-7b. The drops of the chip's grid and the block's add, so the chip's own drop at
-the block's straps must stay within 3% less the block's figure. The IR drop of run 9 has not been
+the block's straps must stay within 3% less the block's figure. The IR drop of run 9b has not been
 measured.
 
 Metal fill and density
 ----------------------
 
-The block is not filled. Its GDS holds no fill shapes on any layer, and the kit's density rules
-were not run on it, since the density of an unfilled block says nothing about the chip. The chip
-fills the block's area with its own fill and runs the density rules over the whole die. Because the
-LEF obstructs every layer up to TopMetal1 over the L, that fill has to be placed on the merged
-layout and not on the abstract.
+The block is not filled. The GDS of run 9b holds no fill (datatype 22) and no no-fill (datatype 23)
+shape on any layer, and the kit's density rules were not run on the block, since it holds no fill.
+The chip fills the block's area with its own fill and runs the density rules over the whole die.
+Because the LEF obstructs every layer up to TopMetal1 over the L, that fill must be placed on the
+merged layout and not on the abstract.
 
 Test
 ----
@@ -135,14 +135,14 @@ The modes are ``func`` and ``shift``. In functional mode ``scan_mode`` and ``sca
 at 0 and the chain inputs low. In shift mode ``scan_mode`` is 1 and both clocks run at 20 MHz in
 phase. ``scan_en`` is free in shift mode. It is 1 while the chains shift and 0 for capture, and it
 is timed with the scan inputs' budget (10 ns of the 50 ns period). Eight chains run from
-``scan_in[i]`` to ``scan_out[i]``, with the lengths of the scan stage of run 9:
+``scan_in[i]`` to ``scan_out[i]``, with the lengths traced on the final database of run 9b:
 
-=======  ==========  =======
-chain    clock       flops
-=======  ==========  =======
-0 to 6   ``clk``     XXX
-7        ``cfg_clk`` XXX
-=======  ==========  =======
+=======  ===========  =========================
+chains   clock        flops in each
+=======  ===========  =========================
+0 to 6   ``clk``      829 or 830 (5,805 in all)
+7        ``cfg_clk``  186
+=======  ===========  =========================
 
 The SRAM arrays are not on the chains. The SRAM wrappers tie ``A_DLY`` to 1 and every BIST input
 (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
@@ -201,8 +201,8 @@ and max clock tree path).
 - The 10 fF output loads are cleared and the parasitics read again before the model is written.
   Otherwise every clock-to-output arc carries the load twice (46 ps at the slow corner).
 - Input checks are scalar values for an ideal edge at the pin. Scan ports, ``axi_wstrb`` and address
-  bits 1 and 0 have no arcs, since they are held or unread in functional mode. The resets have no
-  arcs either, and ``scan_out`` has only clock-to-output arcs.
+  bits 1 and 0 have no arcs, since they are held or unread in functional mode. ``scan_out`` has
+  clock-to-output arcs, although the functional mode bounds it only by a ``set_max_delay``.
 - ``VDD`` and ``VSS`` are pg_pins at the corner's voltage, and the area is the footprint of the L
   (2,667,429 um2).
 
@@ -214,7 +214,7 @@ What the views leave out
   ``sabf_func.sdc``, which hold the block's 5% derates.
 - Power. The Liberty views hold no leakage or internal power. The chip's power analysis reads
   ``sabf.v`` with the SPEF and its own activity, in which the SRAMs come with their own views. On
-  run eco-7b the standard cells drew 49.207 mW at full load and 6.636 mW idle at the typical corner
+  run 9b the standard cells drew 46.428 mW at full load and 4.827 mW idle at the typical corner
   (:doc:`power`).
 - Shift mode. It is not modelled, so it is timed flat with ``sabf.v``, the SPEF and
   ``sabf_shift.sdc``.
@@ -231,11 +231,12 @@ functional constraints, and compares the worst setup and hold slack through ever
 insertion delay of both clocks with the block's own timing from the final database and that
 corner's SPEF. Both sides leave out the drivers and derates and count the budgets from the clock
 pins. It fails on a missing or extra pin, a moved box, a library of another corner, or a difference
-of more than 5 ps. The resets and ``scan_out``, which only a ``set_max_delay`` bounds, are not
-compared.
+of more than 5 ps. The resets and ``scan_out``, which only a ``set_max_delay`` bounds in the
+block, are not compared.
 
-On the views of run 9 the largest difference was XXX ps at slow and XXX ps at fast, over XXX port
-checks at each corner, and the insertion delays were equal to 0.1 ps.
+On the views of run 9b (final database ``build/flow/final/sabf.odb``) the read-back passed at both
+corners. Over 550 port checks at each corner the largest difference was 0.4 ps at slow and 0.3 ps
+at fast, and the insertion delays agreed to 0.1 ps.
 
 Constraints
 ~~~~~~~~~~~

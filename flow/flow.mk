@@ -22,7 +22,8 @@ place: $(FLOW_DIR)/place.odb
 FLOW_HASH = $(FLOW_DIR)/hash
 FLOW_INPUTS_synth = $(FLOW_RTL) flow/config.mk flow/synth.tcl
 FLOW_INPUTS_floorplan = flow/floorplan.tcl flow/common.tcl flow/settings.tcl flow/settings/common.tcl \
-	flow/settings/floorplan.tcl $(sort $(wildcard flow/constraints/*.sdc))
+	flow/settings/floorplan.tcl flow/constraints/sabf.sdc flow/constraints/sabf_clocks.sdc \
+	flow/constraints/sabf_interfaces.sdc
 FLOW_INPUTS_pdn = flow/pdn.tcl flow/settings/pdn.tcl
 FLOW_INPUTS_place = flow/place.tcl flow/tie_share.tcl flow/settings/place.tcl
 FLOW_INPUTS_scan = flow/scan.tcl flow/settings/scan.tcl
@@ -31,7 +32,7 @@ FLOW_INPUTS_grt = flow/grt.tcl flow/settings/grt.tcl
 FLOW_INPUTS_route = flow/route.tcl flow/settings/route.tcl
 FLOW_INPUTS_extract = flow/extract.tcl
 FLOW_INPUTS_eco = flow/eco.tcl flow/settings/eco.tcl
-FLOW_INPUTS_eco_check = flow/eco_check.tcl flow/review_paths.tcl
+FLOW_INPUTS_eco_check = flow/eco_check.tcl flow/review_paths.tcl flow/constraints/sabf_func.sdc
 FLOW_INPUTS_final = flow/final.tcl
 
 $(FLOW_HASH)/floorplan.sha: $(FLOW_HASH)/synth.sha

@@ -50,3 +50,25 @@ $(VIEWS_CONSTRAINTS): $(VIEWS_DIR)/sabf_%.sdc: $(VIEWS_DB) $(subst %,slow_1p08V_
 	@mkdir -p $(@D) $(FLOW_DIR)/logs
 	$(FLOW_TIME) "views $* sdc %e s" env VIEW=sdc MODE=$* $(VIEWS_OPENROAD) > $(FLOW_DIR)/logs/views_$*_sdc.log 2>&1 \
 		|| { rm -f $@; tail -20 $(FLOW_DIR)/logs/views_$*_sdc.log; exit 1; }
+
+# VIEWS READ-BACK
+# The LEF and the slow and fast Liberty are read at a small top level and compared with the
+# block's own database and parasitics, one openroad session for each side and corner.
+READBACK_DIR ?= build/views_readback
+READBACK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+READBACK_OPENROAD = env VIEWS_DIR=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR) VIEWS_DB=$(VIEWS_DB) \
+	VIEWS_SPEF=$(VIEWS_SPEF) $(FLOW_OPENROAD) scripts/views_readback.tcl
+
+.PHONY: views-readback
+views-readback: $(VIEWS_DIR)/sabf.lef $(VIEWS_LIBERTY)
+	@mkdir -p $(READBACK_DIR)
+	status=0; \
+	for corner in $(READBACK_CORNERS); do \
+		rm -f $(READBACK_DIR)/readback_$$corner.rpt; \
+		for side in block top; do \
+			READBACK=$$side CORNER=$$corner $(READBACK_OPENROAD) > $(READBACK_DIR)/$${side}_$$corner.log 2>&1 \
+				|| { tail -25 $(READBACK_DIR)/$${side}_$$corner.log; status=1; break; }; \
+		done; \
+		test -f $(READBACK_DIR)/readback_$$corner.rpt && cat $(READBACK_DIR)/readback_$$corner.rpt; \
+	done; \
+	exit $$status
