@@ -86,7 +86,8 @@ Findings
      - medium
      - No signal can cross a macro north to south, so the sequencer's address lines went round the pair
        table.
-     - Layer directions stated, sequencer at the table pins, a channel kept free through the gap.
+     - Layer directions stated, sequencer at the table pins, a channel kept free through the gap. The
+       channel went with the gap when ``u_line_memory_2`` moved (P8).
      - global route ``grt-6``: congestion map in ``runs/``, no overflow; one window path detoured
        round ``u_line_memory_2`` and was repaired at global route
    * - S1
@@ -130,3 +131,158 @@ Findings
      - A cut firing runs input-free to its end when the buffer is empty and capture has closed the
        firing, and capture closes a firing 16 cycles after the AFE falls silent once ``run`` clears.
      - overflow, stop
+
+Review of the moved line-memory macro
+-------------------------------------
+
+Moving ``u_line_memory_2`` to the south-west corner of the short arm changed the floorplan's
+structure, so the changed plan (:doc:`floorplan`) was reviewed again against the requirements
+alone, before any run on it was read. The review ran no tool. Its findings P1 to P17 are below with
+the figure that settles each, taken from the runs named (``runs/07-floorplan-and-closure.rst``).
+Slack figures are setup at the slow corner with max RC, from ``flow/review_paths.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 46
+
+   * - id
+     - severity
+     - finding
+     - result
+   * - P1
+     - must fix
+     - Lane 5 is bits 120 to 143, so its sum straddles ``u_line_memory_1`` (north-west) and
+       ``u_line_memory_2`` (south-west). The carry and the saturation cross most of the core height
+       in one cycle, and the sum-to-write path leaves the macros' pin edge.
+     - The bit map is the packed one of :doc:`spec` (lane ``i`` at bits ``24 i`` to ``24 i + 23``).
+       Lane 2 already straddled the two north macros. The lane 5 sums had +0.46 ns at global route
+       and +1.39 ns at detailed route (route-9a, extracted), the lane 2 sums +0.30 ns at global
+       route. Open: a map with two whole lanes in each macro would remove both straddles, which is
+       an RTL change after freeze and was not made.
+   * - P2
+     - check
+     - The drain takes the 16 read registers of ``u_line_memory_2`` to the output stage under the
+       north pins, about 2.5 mm away.
+     - Worst path from those registers +1.26 ns at global route, +2.33 ns at detailed route
+       (route-9a). It ends at lane 5's write data, not at the output stage.
+   * - P3
+     - check
+     - The address, enable and write-data registers of ``u_line_memory_2`` are not placed by the plan.
+     - Worst path into the macro's inputs +4.43 ns at global route, +4.31 ns at detailed route.
+   * - P4
+     - check
+     - The move rests on placement figures alone.
+     - Figures per path set at global route, detailed route and sign-off are in the run record.
+   * - P5
+     - check
+     - The block enable must reach the clock gates of the far corner.
+     - Worst path into a clock gate's enable +4.26 ns at global route, +4.51 ns at detailed route.
+   * - P6
+     - check
+     - The clock branch to the corner splits near the root, so OCV acts on a long unshared path.
+     - The corner's SRAM clock pin lies inside the registers' spread (``scripts/clock_latency.tcl``);
+       sign-off times OCV on every path.
+   * - P7
+     - check
+     - The IR figure predates the move.
+     - Sign-off's IR check on the routed block of the move (run record).
+   * - P8
+     - check
+     - The south edge of the short arm holds two macros with an unblocked gap between them.
+     - The gap is 207.2 um wide (794.56 to 1,001.76 um), 177.2 um of rows inside the halos. The
+       congestion map of grt-9a shows no overflow there and the block none at all.
+   * - P9
+     - check
+     - All traffic of ``u_line_memory_2`` runs north through the interpolator and window area.
+     - No overflow at global route; Metal2 and Metal3 at 49% and 48% of their capacity.
+   * - P10
+     - check
+     - The metric of the 40 um limit is not stated, and the band's room for 64 registers is not
+       shown.
+     - The limit is Manhattan, from the macro pin to the register's D pin. The worst of the 144 is
+       35.6 um (place-9a), and the check fails on a register moved 30 um aside.
+   * - P11
+     - check
+     - Utilization at floorplan is 52.010%, above 52%.
+     - The floorplan stage and ``scripts/check_floorplan.tcl`` allow 0.5 points of rounding above
+       the 52% the flow is set for.
+   * - P12
+     - note
+     - The plan gives no macro boxes.
+     - The macro table gives each macro's place; ``scripts/check_floorplan.tcl`` prints their boxes.
+   * - P13
+     - note
+     - The plan states no signal layer range.
+     - Signals on Metal2 to Metal5 (:doc:`floorplan`, Pins and Power grid), checked by
+       ``scripts/check_floorplan.tcl`` and sign-off's routing check.
+   * - P14
+     - note
+     - Some text no longer matched the layout, and the requirements' risk note expects all three
+       line-memory macros in the long arm.
+     - Text corrected. The third macro holds 16 bits at six lanes, and the move is taken for the
+       window's read port, whose paths were the worst of every run before it.
+   * - P15
+     - note
+     - Whether the move is an ECO or a change of the flow.
+     - A change of the flow. ``make signoff`` rebuilds every stage on the new floorplan.
+   * - P16
+     - note
+     - The outline's script was named twice, differently.
+     - Corrected.
+   * - P17
+     - note
+     - Pin counts and the pitch of the north gap are not stated.
+     - ``scripts/check_floorplan.tcl`` checks every one of the 305 signal pins against its edge and
+       layer.
+
+Review of the constraints and flow
+----------------------------------
+
+A read of the constraints, the floorplan, the flow and the run records after run 7 found F1 to F6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - id
+     - finding
+     - fix
+     - shown by
+   * - F1
+     - ``scan_en`` was held at 0 in ``func`` and at 1 in ``shift``, so its net to 5,991 scan enables
+       and every clock gate's test pin was timed in neither mode, although the tester switches it at
+       the shift rate.
+     - ``shift`` leaves ``scan_en`` free with the scan inputs' budget (10 ns of 50 ns); ``scan_mode``
+       still holds the test logic.
+     - sign-off slack in ``shift`` (run record)
+   * - F2
+     - Every stage took its thread count from the environment, and eco-7b's ECO ran on 7 threads
+       while the flow's default is 8, so a rebuild did not repeat the signed-off database.
+     - ``flow_threads`` (8) in the common settings, set by ``flow/common.tcl`` for every stage and
+       given to synthesis by ``flow/flow.mk``; the environment no longer changes it.
+     - every stage log of run 9 reads "Using 8 thread(s)"
+   * - F3
+     - clk skew at slow rose from 0.33 ns to 0.64 ns with ``sg13g2_buf_4`` delay buffers, with
+       1,046 hold buffers after the tree.
+     - The tree builder sizes its delay chains from an estimate of one delay buffer's delay that
+       doubles with wire and load, so copies that needed 0.2 to 0.3 ns got 0 to 4 buffers. Its
+       balancing is off, gate copies of fewer than 8 registers join a neighbour, and the clock
+       tree stage delays each early sink group by measured arrivals, one ``sg13g2_buf_2`` a round.
+       The skew target is derived in :doc:`floorplan`.
+     - ``scripts/clock_latency.tcl`` on cts-9b: spread 0.282 ns at slow and 0.125 ns at fast against
+       0.776 and 0.305 on cts-9a; 590 hold buffers against 848. The 0.20 ns target is not met.
+   * - F4
+     - One tie cell per register without reset, about 6,500 cells and 15% of the instances.
+     - ``flow/tie_share.tcl`` shares a tie cell among at most 8 pins within 60 um, after global
+       placement.
+     - place-9b: 6,480 tie cells to 855, 47,029 to 6,205 um2, 376 to 50 nW at the typical corner
+   * - F5
+     - The line memory's read registers sat two wire buffers from the macro pins at placement.
+     - The placement stage moves them in front of their pins and holds them in a band by a region.
+     - ``scripts/check_floorplan.tcl``: 144 registers, at most 35.6 um from their pin (place-9a)
+   * - F6
+     - Every stage depended on ``flow/settings.tcl`` and on file dates, so a late setting or a new
+       checkout with ``build/`` kept reran the flow from the floorplan.
+     - Settings are split by stage (``flow/settings/``), and a stage reads only its own and earlier
+       ones. Each stage is redone when the hash of its inputs and of the stage before changes.
+     - A checkout with ``build/`` kept and all dates new rebuilt nothing (run record)

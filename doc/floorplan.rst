@@ -126,9 +126,9 @@ Outline at RTL freeze
 ---------------------
 
 The RTL is frozen at commit ``d1682bd``, the last commit that changed ``rtl/``. A later RTL change
-needs a reason from a report, a review or a failing test. RTL freeze fixes the outline below. It is
-what ``flow/floorplan.tcl`` gives for the frozen RTL, read from the floorplan database (coordinates
-in um, counter-clockwise from the origin).
+needs a reason from a report, a review or a failing test. RTL freeze fixes the outline below. Its
+width and height are set in ``flow/settings/floorplan.tcl``, and ``flow/floorplan.tcl`` draws the L
+from them (coordinates in um, counter-clockwise from the origin, read from the floorplan database).
 
 =====================================  ==============================================================
 figure                                 value

@@ -23,13 +23,16 @@ balanced their deep subtrees with long chains of delay buffers. ``flow/cts.tcl``
 every gate before the tree is built:
 
 - the gate's registers are grouped by the square of a 150 um grid that they sit in
-  (``clock_gate_region`` in ``flow/settings.tcl``);
-- one copy clocks at most 32 registers of a square (``clock_gate_max_sinks``) and is placed at the
-  centre of its registers;
+  (``clock_gate_region`` in ``flow/settings/cts.tcl``);
+- one copy clocks at most 32 registers of a square (``clock_gate_max_sinks``), a group of fewer
+  than 8 joins the nearest group of the same gate (``clock_gate_min_sinks``), and each copy is
+  placed at the centre of its registers;
 - every copy shares the enable, ``scan_en`` and clock input of the original.
 
-The 63 gates became 591 in run cts-7. The tree builder treats each gate as a macro sink and
-builds a separate tree below it.
+The 63 gates became 333 in run cts-9b. The tree builder treats each gate as a macro sink and
+builds a separate tree below it, without its own latency balancing. The clock tree stage then
+delays the early sink groups with ``sg13g2_buf_2`` buffers against measured arrivals
+(:doc:`floorplan`).
 
 Registers without a load enable of their own, and enables that drive fewer than four registers,
 stay on the ungated branch of their clock. On eco-7b these are 81 registers: the two reset
@@ -71,41 +74,48 @@ workload on the netlist of a database:
 Results
 -------
 
-The figures below were measured on the final database of run eco-7b (``make clock-gating`` and
-``make idle-power``). The clock tree is the one of run cts-7, whose delay buffers are
-``sg13g2_buf_4``.
+The figures below were measured on the final database of run 9b (``make clock-gating`` and
+``make idle-power``), the database that sign-off read. eco-7b's figures are kept for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - measured
-     - run
+     - run 9b
+     - eco-7b
    * - registers behind clock gates
      - at least 85%
      - 98.6% (5,910 of 5,991)
-     - eco-7b
+     - 98.6%
    * - ``clk`` registers behind clock gates
      -
      - 98.9% (5,743 of 5,805)
-     - eco-7b
+     - 98.9%
    * - ``cfg_clk`` registers behind clock gates
      -
      - 89.8% (167 of 186)
-     - eco-7b
+     - 89.8%
    * - standard-cell power, full load
      -
+     - 46.428 mW
      - 49.207 mW
-     - eco-7b
    * - standard-cell power, idle
      -
+     - 4.827 mW
      - 6.636 mW
-     - eco-7b
    * - idle over full load
      - at most 18%
+     - 10.4%
      - 13.5%
-     - eco-7b
+   * - SRAM power, full load and idle
+     -
+     - 24.388 and 0.282 mW
+     -
+
+Idle power fell against eco-7b because the clock tree stage now balances with 338
+``sg13g2_buf_2`` buffers where the tree builder had inserted 276 ``sg13g2_buf_4``, and because there
+are 333 gate copies instead of 591. Both windows had simulated activity on every pin.
 
 Delay buffers above the gates
 -----------------------------
@@ -124,7 +134,7 @@ activity on the route-6 database, it divided as follows:
 
 The tree builder makes every delay buffer, and the root of every gated subtree, of its root
 buffer's master. With ``sg13g2_buf_4`` as the root buffer (``cts_root_buffer`` in
-``flow/settings.tcl``), run cts-7 has 276 smaller delay buffers, and the idle figure fell to 6.636 mW.
+``flow/settings/cts.tcl``), run cts-7 has 276 smaller delay buffers, and the idle figure fell to 6.636 mW.
 Full-load power fell too, from 66.829 to 49.207 mW, because the 1,928 subtree roots below the gates
 are smaller as well. The clock skew at the slow corner rose from 0.42 to 0.64 ns, and hold repair
 after the tree added 1,046 buffers instead of 727.

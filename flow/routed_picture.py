@@ -31,4 +31,4 @@ for (number, datatype), colour, name in LAYERS:
     properties.name = name
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
-view.save_image(png_file, 1200, 810)
+view.save_image(png_file, 900, 608)

@@ -170,3 +170,93 @@ stage.
      - 0 (router), kit deck clean
      - 1,470,297
      - 06-signoff-parasitics-and-eco.rst
+   * - place-9a
+     - 6
+     - placement, ``u_line_memory_2`` in the short arm's south-west corner, read registers at the pins
+     - +0.09 (ideal clocks)
+     - 0.00
+     - -0.72 (ideal clocks)
+     - 
+     - 
+     - 1,383,854
+     - 07-floorplan-and-closure.rst
+   * - cts-9a
+     - 6
+     - clock tree as run 7
+     - 0.00
+     - 0.00
+     - +0.07
+     - 
+     - 
+     - clk spread 0.776 ns at slow, 848 hold buffers
+     - 07-floorplan-and-closure.rst
+   * - grt-9a
+     - 6
+     - global route, repair with margins at max RC
+     - 0.00 (-0.23 before repair)
+     - 0.00
+     - +0.08
+     - 0
+     - 
+     - wirelength 3,414,124 um
+     - 07-floorplan-and-closure.rst
+   * - route-9a
+     - 6
+     - detailed route, extracted at sign-off's corners
+     - +0.19 (flow)
+     - 0.00
+     - -0.06
+     - 
+     - 0 (router)
+     - 1,464,522
+     - 07-floorplan-and-closure.rst
+   * - eco-9a
+     - 6
+     - ECO with the route stage's diodes in place
+     - -3.15 (ECO check)
+     - -50.51
+     - +0.06
+     - 
+     - 0 (router)
+     - 1,465,371
+     - 07-floorplan-and-closure.rst
+   * - place-9b
+     - 6
+     - as place-9a, tie cells shared
+     - +0.11 (ideal clocks)
+     - 0.00
+     - -0.72 (ideal clocks)
+     - 
+     - 
+     - 1,343,030; 855 tie cells
+     - 07-floorplan-and-closure.rst
+   * - cts-9b
+     - 6
+     - clock tree, balance from measured arrivals
+     - 0.00
+     - 0.00
+     - +0.07
+     - 
+     - 
+     - clk spread 0.282 ns at slow, 590 hold buffers
+     - 07-floorplan-and-closure.rst
+   * - grt-9b
+     - 6
+     - global route, repair with margins at max RC
+     - 0.00 (-0.47 before repair)
+     - 0.00
+     - +0.08
+     - 0
+     - 
+     - wirelength 3,342,564 um
+     - 07-floorplan-and-closure.rst
+   * - route-9b
+     - 6
+     - detailed route, extracted at sign-off's corners
+     - +0.28 (flow)
+     - 0.00
+     - -0.05
+     - 
+     - 0 (router)
+     - 1,403,244
+     - 07-floorplan-and-closure.rst
