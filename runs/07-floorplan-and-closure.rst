@@ -138,7 +138,14 @@ and wrote no record.
 With ``scan_en`` free in shift mode, the capture cycle takes the functional inputs into the
 registers, and the shift constraints bounded those inputs by ``set_max_delay`` alone, so sign-off
 took them as asynchronous. They now have the scan inputs' budget against their own clock, as the
-tester drives them from the shift clocks.
+tester drives them from the shift clocks. A second run then found the two reset pins, which now
+reach their synchronizers' first stage in shift mode too::
+
+    fail unlisted/shift: 2 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to
+         u_cfg_reset_sync.stage_1 (clk), rst_n (asynchronous) to u_core_reset_sync.stage_1 (clk)
+
+The reset entry of ``signoff/sabf.toml`` now has a twin for shift mode, and ``--only crossings``
+passed 6 of 6 items. That run was stopped after 9 minutes, with slack and electrical passed again.
 
 The three clock pins are ungated ``cfg_clk`` registers of the register port on one clock net. The
 clock group balance put one ``sg13g2_buf_2`` at the centre of those registers, which lie 400 um

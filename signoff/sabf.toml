@@ -42,6 +42,12 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "with scan_en free the reset pins still reach their synchronizers' first stage, while scan_mode holds the synchronizers' outputs inactive"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
