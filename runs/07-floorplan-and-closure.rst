@@ -136,16 +136,17 @@ The run was stopped in DRC after 24 minutes to start the second run below, so it
 and wrote no record.
 
 With ``scan_en`` free in shift mode, the capture cycle takes the functional inputs into the
-registers, and the shift constraints bounded those inputs by ``set_max_delay`` alone, so sign-off
-took them as asynchronous. They now have the scan inputs' budget against their own clock, as the
-tester drives them from the shift clocks. A second run then found the two reset pins, which now
-reach their synchronizers' first stage in shift mode too::
+registers, and the shift constraints bound those inputs by ``set_max_delay`` alone, so sign-off
+took them as asynchronous. Giving them the scan inputs' budget against their own clock made the
+``sdc`` check fail, because the specification's port budgets give them none in shift mode::
 
-    fail unlisted/shift: 2 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to
-         u_cfg_reset_sync.stage_1 (clk), rst_n (asynchronous) to u_core_reset_sync.stage_1 (clk)
+    fail input_delay/shift: adc_marker, adc_sample_a[0], adc_sample_a[10] and 83 more: no
+         [[timing.port]] gives input_ns (the SDC has [0, 10] ns as written at slow_1p08V_125C)
 
-The reset entry of ``signoff/sabf.toml`` now has a twin for shift mode, and ``--only crossings``
-passed 6 of 6 items. That run was stopped after 9 minutes, with slack and electrical passed again.
+So the constraints stay as they were, and ``signoff/sabf.toml`` lists the functional inputs as a
+static crossing in shift mode, since the tester holds them still there. The reset pins, which now
+reach their synchronizers' first stage in shift mode too, get a reset entry of their own for that
+mode. ``--only crossings,sdc`` then passed 7 of 7 and 21 of 21 items.
 
 The three clock pins are ungated ``cfg_clk`` registers of the register port on one clock net. The
 clock group balance put one ``sg13g2_buf_2`` at the centre of those registers, which lie 400 um

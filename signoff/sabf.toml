@@ -48,6 +48,12 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "with scan_en free the reset pins still reach their synchronizers' first stage, while scan_mode holds the synchronizers' outputs inactive"
 
+[[crossing]]
+scheme = "static"
+from = ["adc_sample_a", "adc_sample_b", "adc_valid", "adc_marker", "line_tready", "axi_awvalid", "axi_awaddr", "axi_wvalid", "axi_wdata", "axi_bready", "axi_arvalid", "axi_araddr", "axi_rready"]
+modes = ["shift"]
+reason = "the tester holds the functional inputs still in shift mode; with scan_en free a capture cycle takes them into their registers, and their paths are bounded by one shift period (axi_wstrb is read by nothing)"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -31,17 +31,13 @@ set_output_delay {*}$cfg_arrival -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_arrival -min 0.0 [get_ports {scan_out[7]}]
 
 # FUNCTIONAL PORTS
-# With scan_en free, the capture cycle takes the functional inputs into the registers. The tester
-# drives them from the shift clocks, so they get the scan inputs' budget against their own clock.
-# It ignores the functional outputs, whose paths are bounded by one shift period to keep them
-# timed, and hold is not checked on them because nothing is captured through them.
-set core_inputs [get_ports -filter "direction == input" {adc_* line_tready}]
-set cfg_inputs [get_ports -filter "direction == input" axi_*]
-set_input_delay {*}$core_arrival -max 10.0 $core_inputs
-set_input_delay {*}$core_arrival -min 0.0 $core_inputs
-set_input_delay {*}$cfg_arrival -max 10.0 $cfg_inputs
-set_input_delay {*}$cfg_arrival -min 0.0 $cfg_inputs
+# The tester holds the functional inputs still and ignores the functional outputs while the chains
+# shift, so these ports have no budget in this mode. Their paths are bounded by one shift period to
+# keep them timed, and hold is not checked because nothing is launched or captured through them.
+set functional_inputs [get_ports -filter "direction == input" {adc_* line_tready axi_*}]
 set functional_outputs [get_ports -filter "direction == output" {line_* axi_*}]
+set_max_delay $clk_period -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
 set_max_delay $clk_period -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -to $functional_outputs
 
