@@ -185,7 +185,7 @@ Slack figures are setup at the slow corner with max RC, from ``flow/review_paths
    * - P7
      - check
      - The IR figure predates the move.
-     - Sign-off's IR check on the routed block of the move (run record).
+     - Sign-off's IR check on run 9b: 0.08% on ``VDD`` and 0.07% on ``VSS``, fed at the TopMetal1 pins.
    * - P8
      - check
      - The south edge of the short arm holds two macros with an unblocked gap between them.
@@ -253,8 +253,10 @@ A read of the constraints, the floorplan, the flow and the run records after run
        and every clock gate's test pin was timed in neither mode, although the tester switches it at
        the shift rate.
      - ``shift`` leaves ``scan_en`` free with the scan inputs' budget (10 ns of 50 ns); ``scan_mode``
-       still holds the test logic.
-     - sign-off slack in ``shift`` (run record)
+       still holds the test logic. The functional inputs that capture now takes in are a static
+       crossing in shift mode, and the resets have a reset entry for it.
+     - signoff-9b: ``scan_en``'s worst setup path in shift mode +34.24 ns at slow; every shift-mode
+       hold path +0.053 ns or more at fast; crossings 7 of 7
    * - F2
      - Every stage took its thread count from the environment, and eco-7b's ECO ran on 7 threads
        while the flow's default is 8, so a rebuild did not repeat the signed-off database.
@@ -270,7 +272,9 @@ A read of the constraints, the floorplan, the flow and the run records after run
        tree stage delays each early sink group by measured arrivals, one ``sg13g2_buf_2`` a round.
        The skew target is derived in :doc:`floorplan`.
      - ``scripts/clock_latency.tcl`` on cts-9b: spread 0.282 ns at slow and 0.125 ns at fast against
-       0.776 and 0.305 on cts-9a; 590 hold buffers against 848. The 0.20 ns target is not met.
+       0.776 and 0.305 on cts-9a; 590 hold buffers against 848. The 0.20 ns target is not met, and
+       one balance buffer drives registers 400 um apart, which sign-off's clock pin slew check finds
+       (pending).
    * - F4
      - One tie cell per register without reset, about 6,500 cells and 15% of the instances.
      - ``flow/tie_share.tcl`` shares a tie cell among at most 8 pins within 60 um, after global

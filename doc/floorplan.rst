@@ -119,8 +119,8 @@ Power grid
 Metal1 follow-pins feed the rows. TopMetal1 straps of 2.2 um at a 75.6 um pitch run north to south
 over the whole L and are the block's supply pins. Over every macro, Metal5 straps of 2.0 um at a
 15 um pitch cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and reach up to
-TopMetal1. TopMetal2 is left to the chip. The sign-off command's IR check reads 0.24% of static drop
-on route-6, fed over the TopMetal1 pins.
+TopMetal1. TopMetal2 is left to the chip. The sign-off command's IR check reads 0.08% of static drop
+on run 9b, with ``u_line_memory_2`` in the south-west corner, fed over the TopMetal1 pins.
 
 Outline at RTL freeze
 ---------------------

@@ -114,10 +114,9 @@ pitch, which run north to south over the whole L (28 straps of each net in the L
 TopMetal2 is free for the chip's grid, which must join the TopMetal1 straps along their length.
 
 The specification allows 3% of static IR drop on each rail. The block's sign-off checks its own
-drop, fed at its TopMetal1 pins, against that limit, and read 0.12% (1.46 mV on ``VSS``, 1.18 mV on
-``VDD``) on run eco-7b. The drops of the chip's grid and the block's add, so the chip's own drop at
-the block's straps must stay within 3% less the block's figure. The IR drop of run 9b has not been
-measured.
+drop, fed at its TopMetal1 pins, against that limit, and read 0.08% (0.98 mV on ``VDD``, 0.85 mV on
+``VSS``) on run 9b. The drops of the chip's grid and the block's add, so the chip's own drop at the
+block's straps must stay within 3% less the block's figure.
 
 Metal fill and density
 ----------------------

@@ -163,3 +163,25 @@ Of the 1,515, 1,069 were Metal1 spacing near pins whose access the router comput
 run 7, so the stage was stopped and is not part of the flow. The fix belongs in the clock group
 balance, which should choose ``sg13g2_buf_4`` for a group spread over 150 um. That needs the flow to
 run again from the clock tree and was not made in this pass.
+
+Rebuild by content
+------------------
+
+A clone of the repository at ``cb2fd9d`` was given a copy of run 9b's ``build/flow``, every file of
+the clone was touched, and ``make gds`` ran in 0.2 s without running a stage. With one line added to
+``flow/final.tcl``, ``make gds`` printed ``final: inputs changed`` and ran only the final stage and
+the GDS (113 s).
+
+Views
+-----
+
+``make views`` on run 9b took 235 s on 4 threads, and ``make views-readback`` read the LEF and the
+slow and fast Liberty at a small top level. The outline, the L drawn on OVERLAP with nothing
+obstructed in the notch, and all 307 pins matched the database, and 550 port checks a corner
+(worst setup and hold through each port, insertion delay of both clocks) differed by at most 0.4 ps.
+It failed, as it should, on a LEF without ``adc_valid`` and on the fast Liberty copied as the slow
+one. The views' SDC, the typical Liberty, shift mode and the GDS were not read back.
+
+Own checks on the final database of run 9b: ``four-state`` passes, ``scan-shift`` passes (5,991
+registers in 8 chains), ``clock-gating`` reads 98.6%, ``idle-power`` reads 10.4% (4.827 of
+46.428 mW), ``check-floorplan`` passes on place-9b.
