@@ -185,3 +185,59 @@ one. The views' SDC, the typical Liberty, shift mode and the GDS were not read b
 Own checks on the final database of run 9b: ``four-state`` passes, ``scan-shift`` passes (5,991
 registers in 8 chains), ``clock-gating`` reads 98.6%, ``idle-power`` reads 10.4% (4.827 of
 46.428 mW), ``check-floorplan`` passes on place-9b.
+
+Whole sign-off run on run 9b
+----------------------------
+
+``signoff run signoff/sabf.toml -j 8 --record`` on the GDS of run 9b, with the constraints and
+crossing entries above (47 minutes, 8 threads)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 75 s
+    PASS  equiv        6 of 6 items passed, 101 s
+    PASS  crossings    7 of 7 items passed, 114 s
+    PASS  antenna      1 of 1 items passed, 121 s
+    PASS  grid         7 of 7 items passed, 169 s
+    PASS  bench        16 of 16 items passed, 214 s
+    PASS  parasitics   3 of 3 items passed, 227 s
+    PASS  electrical   19 of 19 items passed, 270 s
+    PASS  slack        36 of 36 items passed, 272 s
+    PASS  corners      12 of 12 items passed, 272 s
+    PASS  macros       11 of 11 items passed, 559 s
+    PASS  gatesim      24 of 24 items passed, 597 s
+    OPEN  clocks       14 of 16 items passed, 598 s
+    PASS  constrained  19 of 19 items passed, 600 s
+    PASS  exceptions   3 of 3 items passed, 600 s
+    PASS  sdc          21 of 21 items passed, 603 s
+    PASS  coverage     3 of 3 items passed, 608 s
+    PASS  routing      6 of 6 items passed, 623 s
+    PASS  power        4 of 4 items passed, 659 s
+    PASS  rtl          6 of 6 items passed, 709 s
+    PASS  ir           2 of 2 items passed, 748 s
+    PASS  mutants      2 of 2 items passed, 752 s
+    PASS  lvs          11 of 11 items passed, 976 s
+    PASS  drc          3 of 3 items passed, 2836 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN sabf (not signed off): 28 passed; open: clocks
+
+Its timing reports give setup +0.013 ns at slow in functional mode, on the pair table's read path
+into ``u_pair_table_control.read_register[47]``, the same figure as the flow's ECO check, and hold
++0.053 ns at fast in both modes. In shift mode setup is +7.86 ns, and the worst ``scan_en`` path
+(into ``u_register_port.axi_rdata[10]``) has +34.24 ns. Static IR drop is 0.08% on ``VDD`` and
+0.07% on ``VSS``. The one open item is the clock pin slew at typical above.
+
+=========================================  ===================  ===================
+figure                                     eco-7b (sign-off)    run 9b (sign-off)
+=========================================  ===================  ===================
+setup WNS at slow (ns)                     -0.014               +0.013
+hold WNS at fast (ns)                      met                  +0.053
+pins over slew / capacitance               4 / 12 at slow       0 / 0
+clock pin slew at typical                  passed               155.41 ps on 3 pins
+cell area at the router (um2)              1,470,297            1,403,244
+idle over full-load power                  13.5%                10.4%
+static IR drop                             0.12%                0.08%
+=========================================  ===================  ===================
