@@ -237,7 +237,7 @@ setup WNS at slow (ns)                     -0.014               +0.013
 hold WNS at fast (ns)                      met                  +0.053
 pins over slew / capacitance               4 / 12 at slow       0 / 0
 clock pin slew at typical                  passed               155.41 ps on 3 pins
-cell area at the router (um2)              1,470,297            1,403,244
+cell area after the ECO (um2)              1,470,297            1,403,807
 idle over full-load power                  13.5%                10.4%
 static IR drop                             0.12%                0.08%
 =========================================  ===================  ===================

@@ -260,3 +260,13 @@ stage.
      - 0 (router)
      - 1,403,244
      - 07-floorplan-and-closure.rst
+   * - eco-9b
+     - 6
+     - ECO with the diodes left aside, ECO check; whole sign-off run (open: clock pin slew at typical)
+     - +0.013 (sign-off)
+     - 0.00
+     - +0.053 (sign-off)
+     - 0
+     - 0 (router), kit deck clean
+     - 1,403,807
+     - 07-floorplan-and-closure.rst
