@@ -124,10 +124,11 @@ checks the floorplan and scan targets. It took 11 minutes on a clean checkout.
 `make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid,
 placement, scan, clock tree, global route, detailed route, ECO and its check, final views and GDS),
 runs the whole sign-off command with `--record`, which writes `runs/signoff.csv`, and then the
-project's own checks (`four-state`, `scan-shift`, `idle-power`,
-`clock-gating`, `check-floorplan`). It takes about three hours on 8 threads (two hours of flow on run 9b).
-`make views` writes the hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
-netlist, SPEF and SDC) into `build/views/`, as `doc/integration.rst` describes.
+project's own checks (`four-state`, `scan-shift`, `idle-power`, `clock-gating`, `check-floorplan`).
+It takes about three hours on 8 threads, two of them for the flow. `make views` writes the hand-off
+views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC) into
+`build/views/`, as `doc/integration.rst` describes, and `make views-readback` reads them back at a
+small top level and compares them with the block.
 
 Other targets: `make bench`, the flow stages `make synth floorplan pdn place scan cts grt route eco
 final gds`, `make early`, `make clock-latency`, `make picture`, `make congestion-picture`,
