@@ -139,3 +139,20 @@ proc read_corner_spefs {prefix} {
         }
     }
 }
+
+# CLOCK PIN SLEW
+# The worst transitions at register and SRAM clock pins, as the timer has them, for the reports.
+# A pin's slew property is the worst over the corners loaded, which is that of the slow corner.
+proc report_clock_pin_slews {file count} {
+    set rows {}
+    foreach pin [all_registers -clock_pins] {
+        lappend rows [list [get_full_name $pin] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    }
+    set rows [lsort -real -decreasing -index 1 $rows]
+    set out [open $file a]
+    puts $out "\nworst clock pin slews, worst corner loaded (ns): rise fall"
+    foreach row [lrange $rows 0 [expr {$count - 1}]] {
+        puts $out [format "%-60s %6.3f %6.3f" {*}$row]
+    }
+    close $out
+}

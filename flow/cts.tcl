@@ -184,7 +184,24 @@ proc sink_groups {clock} {
     }
     return $groups
 }
+# A group of ungated registers on one leaf net can lie a few hundred um apart, and a sg13g2_buf_2
+# at their centroid then drives the whole span: in run 9b one drove three cfg_clk registers 400 um
+# apart with a clock pin slew of 261 ps at slow and 155 ps at typical, over the 150 ps limit. A
+# group whose loads spread wider than clock_pad_wide_spread (half perimeter of their bounding box)
+# gets the stronger buffer.
+proc spread {load_pins} {
+    set xs {}
+    set ys {}
+    foreach pin $load_pins {
+        lassign [$pin getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 set pads 0
+set wide_pads 0
 set targets [dict create]
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     set added 0
@@ -207,12 +224,18 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
             if {$kind eq "gate"} {
                 set inst [$block findInst $name]
                 set loads [get_pins $name/CLK]
-                set location [centroid [list [$inst findITerm CLK]]]
+                set load_pins [list [$inst findITerm CLK]]
             } else {
                 set loads $pins
-                set location [centroid [lmap pin $pins {sta::sta_to_db_pin $pin}]]
+                set load_pins [lmap pin $pins {sta::sta_to_db_pin $pin}]
             }
-            insert_buffer -load_pins $loads -buffer_cell $clock_pad_buffer \
+            set location [centroid $load_pins]
+            set buffer_cell $clock_pad_buffer
+            if {[spread $load_pins] > $clock_pad_wide_spread * $dbu} {
+                set buffer_cell $clock_pad_wide_buffer
+                incr wide_pads
+            }
+            insert_buffer -load_pins $loads -buffer_cell $buffer_cell \
                 -location [lmap value $location {expr {double($value) / $dbu}}] \
                 -buffer_name clock_pad_$pads -net_name clock_pad_net_$pads
             incr pads
@@ -312,6 +335,7 @@ estimate_parasitics -placement
 clock_summary $report
 tee -quiet -append -file $report {report_clock_latency -scenes slow}
 tee -quiet -append -file $report {report_clock_latency -scenes fast}
+report_clock_pin_slews $report 10
 
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
@@ -329,7 +353,7 @@ check_supplies
 estimate_parasitics -placement
 set report $build_dir/reports/cts_timing.rpt
 set out [open $report w]
-puts $out "clock gate copies $clones, clock group delay buffers $pads, delay buffers at the cfg_clk root $delay_stages, hold repair cells $hold_cells"
+puts $out "clock gate copies $clones, clock group delay buffers $pads ($wide_pads $clock_pad_wide_buffer), delay buffers at the cfg_clk root $delay_stages, hold repair cells $hold_cells"
 close $out
 tee -quiet -append -file $report {report_wns -max}
 tee -quiet -append -file $report {report_tns -max}

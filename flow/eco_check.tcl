@@ -16,6 +16,7 @@ tee -quiet -append -file $report {report_tns -min}
 tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -quiet -append -file $report {report_checks -path_delay max -corner slow -group_path_count 20 -format end}
 tee -quiet -append -file $report {report_checks -path_delay min -corner fast -group_path_count 20 -format end}
+report_clock_pin_slews $report 10
 source flow/review_paths.tcl
 review_paths $build_dir/reports/eco_review_paths.rpt
 set crowded {}

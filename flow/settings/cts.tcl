@@ -10,6 +10,8 @@ set cts_macro_cluster_size 4          ;# clock gates and SRAMs
 set cts_macro_cluster_diameter 150
 set cts_buffer_distance 100
 set clock_pad_buffer sg13g2_buf_2
+set clock_pad_wide_buffer sg13g2_buf_4
+set clock_pad_wide_spread 150.0       ;# um, half perimeter of a group's loads above which it is used
 set clock_pad_tolerance 0.05          ;# ns, about half a sg13g2_buf_2 step at slow
 set clock_pad_rounds 8
 set crossing_bank_prefix u_register_port.u_crossing_bank.
