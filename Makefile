@@ -8,7 +8,7 @@ CONFIG = signoff/sabf.toml
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all cases cases-check check-model bench function early check-floorplan four-state scan-shift idle-power clock-gating clock-latency signoff picture routed-picture ci clean
+.PHONY: all cases cases-check check-model bench function early check-floorplan four-state line-memory-accesses scan-shift idle-power clock-gating clock-latency signoff picture routed-picture ci clean
 
 all: place
 
@@ -44,6 +44,10 @@ check-floorplan: place
 four-state:
 	scripts/four_state.sh
 
+# The line-memory accesses of the workload run, counted at the macro pins, against the specification.
+line-memory-accesses:
+	$(PYTHON) scripts/line_memory_accesses.py
+
 # A pattern through every scan chain of a stitched netlist, in shift mode.
 SCAN_DB ?= $(FLOW_DIR)/scan.odb
 scan-shift: | $(SCAN_DB)
@@ -72,6 +76,7 @@ signoff: gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/sabf || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory line-memory-accesses || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
 	$(MAKE) --no-print-directory idle-power POWER_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
 	$(MAKE) --no-print-directory clock-gating GATING_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
@@ -88,8 +93,8 @@ routed-picture: $(FLOW_DIR)/final/sabf.gds
 	$(KLAYOUT_PYTHON) flow/routed_picture.py $< runs/routed.png
 
 # CONTINUOUS INTEGRATION
-ci: check-model cases-check four-state function place early check-floorplan
-	@echo "ci: 7 passed, 0 failed"
+ci: check-model cases-check four-state line-memory-accesses function place early check-floorplan
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf build/*

@@ -104,7 +104,9 @@ that doubles with wire and load, and on run 7 it left gate copies up to 0.4 ns e
 target. Instead, the clock tree stage measures the arrival of every sink group (the registers of a
 gate copy, and the other registers and the SRAMs grouped by driving net) and delays each group that
 is more than 0.05 ns early against the mean of the clock's gated registers, one ``sg13g2_buf_2`` a
-round. ``cfg_clk`` is then aligned to ``clk`` at the crossing bank.
+round, or one ``sg13g2_buf_4`` where the group's loads spread over more than 150 um (half perimeter
+of their bounding box), so that no balance buffer drives a long wire to the 150 ps clock pin slew
+limit at typical. ``cfg_clk`` is then aligned to ``clk`` at the crossing bank.
 
 We aim for a skew of at most 0.08 ns at the fast corner between the registers and SRAMs of ``clk``,
 so that a register-to-register link without logic needs no hold buffer. Such a link has 0.14 ns of

@@ -65,3 +65,13 @@ reason = "every write is a whole word and address bits 1 and 0 are ignored, as t
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# FAULTS
+# Mutant 103 of the mutant draw (the line-memory enable stuck at 1) changes only the macros' pins, and
+# no port shows it, so the sign-off bench cannot catch it. The accesses per firing, on which the
+# idle-power figure rests, are counted at the macro pins by an own check, which this fault must fail.
+[[fault]]
+name = "line_memory_enable_stuck"
+patch = "tests/faults/line_memory_enable_stuck.patch"
+command = "make line-memory-accesses"
+says = "LINE MEMORY ACCESS FAIL"
