@@ -57,7 +57,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $diodes antenna diodes removed"
 global_route -start_incremental
+# A buffer that repair_design inserts here drives a net that has no extracted parasitics until it is
+# routed again, so the timer sees only its pin loads. In run 10 a sg13g2_buf_1 so put on the pair
+# table's A_DOUT[47] drove 46 fF once routed, 0.31 ns at slow, and missed setup by 0.003 ns. The
+# design repair therefore leaves out the weakest buffers, and the timing repairs may use them.
+set_dont_use $eco_design_dont_use
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+unset_dont_use $eco_design_dont_use
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 

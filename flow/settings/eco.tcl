@@ -3,6 +3,7 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_slew_margin 20                ;# percent, for detours of the wires routed again
 set eco_cap_margin 20                 ;# percent
+set eco_design_dont_use {sg13g2_buf_1 sg13g2_buf_2}   ;# for repair_design's wire buffers, see eco.tcl
 set antenna_cell sg13g2_antennanp
 set max_fanout 8                      ;# the kit's, also set by the constraints
 
