@@ -8,7 +8,7 @@ CONFIG = signoff/sabf.toml
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all cases cases-check check-model bench function early check-floorplan four-state line-memory-accesses scan-shift idle-power clock-gating clock-latency signoff picture routed-picture ci clean
+.PHONY: all cases cases-check check-model bench function early check-floorplan four-state line-memory-accesses scan-shift idle-power clock-gating clock-latency domain-crossings signoff picture routed-picture ci clean
 
 all: place
 
@@ -67,6 +67,11 @@ clock-gating: | $(GATING_DB)
 CLOCK_DB ?= $(FLOW_DIR)/cts.odb
 clock-latency: | $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) $(FLOW_OPENROAD) scripts/clock_latency.tcl
+
+# Worst setup and hold slack of the paths between clk and cfg_clk, for the integration notes.
+CROSSING_DB ?= $(FLOW_DIR)/final/sabf.odb
+domain-crossings: | $(CROSSING_DB)
+	CROSSING_DB=$(CROSSING_DB) CROSSING_SPEF=$(FLOW_DIR)/final/sabf_%.spef $(FLOW_OPENROAD) scripts/domain_crossings.tcl
 
 # SIGN-OFF
 # Rebuilds every result from the sources to GDS, then runs the sign-off command, which writes its

@@ -4,16 +4,16 @@ sabf,bench_full_end_ns,408191
 sabf,bench_full_start_ns,114834
 sabf,bench_idle_end_ns,450774
 sabf,bench_idle_start_ns,409104
-sabf,cell_area_um2,723677
+sabf,cell_area_um2,724399
 sabf,core_area_um2,3.00071e+06
 sabf,die_area_um2,3.0778e+06
-sabf,excepted_endpoints,650
+sabf,excepted_endpoints,660
 sabf,exceptions,14
-sabf,hold_slack_ns,0.052639
+sabf,hold_slack_ns,0.057327
 sabf,max_delays_ns,58.333
 sabf,period_ns,8.333
-sabf,power_mw,82.1062
-sabf,setup_slack_ns,0.012823
+sabf,power_mw,82.1498
+sabf,setup_slack_ns,0.197512
 sabf,synth_cells,39671
-sabf,timed_endpoints,32456
-sabf,wire_length_um,2.58355e+06
+sabf,timed_endpoints,32461
+sabf,wire_length_um,2.58831e+06
