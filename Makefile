@@ -8,7 +8,7 @@ CONFIG = signoff/sabf.toml
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all cases cases-check check-model bench function early check-floorplan four-state line-memory-accesses scan-shift idle-power clock-gating clock-latency domain-crossings signoff picture routed-picture ci clean
+.PHONY: all cases cases-check check-model bench function early check-floorplan four-state line-memory-accesses scan-shift idle-power idle-power-split clock-gating clock-latency domain-crossings signoff picture routed-picture ci clean
 
 all: place
 
@@ -57,6 +57,10 @@ scan-shift: | $(SCAN_DB)
 POWER_DB ?= $(FLOW_DIR)/final/sabf.odb
 idle-power: | $(POWER_DB)
 	$(PYTHON) scripts/idle_power.py $(POWER_DB)
+
+# Where the idle window's standard-cell power goes, on the database that idle-power measured.
+idle-power-split: | $(POWER_DB)
+	SPLIT_DB=$(POWER_DB) $(FLOW_OPENROAD) scripts/idle_power_split.tcl
 
 # Registers behind clock gates, traced from every clock pin back to a gate or a clock port.
 GATING_DB ?= $(FLOW_DIR)/final/sabf.odb

@@ -256,7 +256,7 @@ A read of the constraints, the floorplan, the flow and the run records after run
        still holds the test logic. The functional inputs that capture now takes in are a static
        crossing in shift mode, and the resets have a reset entry for it.
      - signoff-9b: ``scan_en``'s worst setup path in shift mode +34.24 ns at slow; every shift-mode
-       hold path +0.053 ns or more at fast; crossings 7 of 7
+       hold path +0.053 ns or more at fast; crossings 7 of 7. signoff-10b: +34.12 ns and +0.057 ns
    * - F2
      - Every stage took its thread count from the environment, and eco-7b's ECO ran on 7 threads
        while the flow's default is 8, so a rebuild did not repeat the signed-off database.
@@ -269,12 +269,14 @@ A read of the constraints, the floorplan, the flow and the run records after run
      - The tree builder sizes its delay chains from an estimate of one delay buffer's delay that
        doubles with wire and load, so copies that needed 0.2 to 0.3 ns got 0 to 4 buffers. Its
        balancing is off, gate copies of fewer than 8 registers join a neighbour, and the clock
-       tree stage delays each early sink group by measured arrivals, one ``sg13g2_buf_2`` a round.
-       The skew target is derived in :doc:`floorplan`.
+       tree stage delays each early sink group by measured arrivals, one ``sg13g2_buf_2`` a round,
+       or one ``sg13g2_buf_4`` for a group whose loads spread over 150 um. The skew target is
+       derived in :doc:`floorplan`.
      - ``scripts/clock_latency.tcl`` on cts-9b: spread 0.282 ns at slow and 0.125 ns at fast against
-       0.776 and 0.305 on cts-9a; 590 hold buffers against 848. The 0.20 ns target is not met, and
-       one balance buffer drives registers 400 um apart, which sign-off's clock pin slew check finds
-       (pending).
+       0.776 and 0.305 on cts-9a; 590 hold buffers against 848. On run 9b one balance buffer drove
+       registers 400 um apart (clock pin slew 155.41 ps at typical); on run 10b 13 of 337 balance
+       buffers are ``sg13g2_buf_4`` and sign-off reads 90.8 ps at most, with the same spread
+       (0.282 ns at slow, 0.125 ns at fast on cts-10). The 0.20 ns target is not met.
    * - F4
      - One tie cell per register without reset, about 6,500 cells and 15% of the instances.
      - ``flow/tie_share.tcl`` shares a tie cell among at most 8 pins within 60 um, after global
@@ -289,4 +291,5 @@ A read of the constraints, the floorplan, the flow and the run records after run
        checkout with ``build/`` kept reran the flow from the floorplan.
      - Settings are split by stage (``flow/settings/``), and a stage reads only its own and earlier
        ones. Each stage is redone when the hash of its inputs and of the stage before changes.
-     - A checkout with ``build/`` kept and all dates new rebuilt nothing (run record)
+     - A checkout with ``build/`` kept and all dates new rebuilt nothing (run record); in run 10b a
+       changed ECO script redid only the ECO, its check, the final stage and the GDS

@@ -21,7 +21,7 @@ Pins
 ----
 
 Every signal pin is a stub 1 um deep and 0.24 um wide on the die edge. The spans below are those of
-the pin centres in the LEF of run 9b, which ``make views-readback`` found equal to the final database
+the pin centres in the LEF of run 10b, which ``make views-readback`` found equal to the final database
 (coordinates in um from the block's origin).
 
 ==========================================  ====  ==========  =========  ====================
@@ -52,27 +52,27 @@ domains (table below). Neither clock may be stopped while the other domain sends
 request is a toggle that the other side must see.
 
 Insertion delay from the pin to the registers, with the final parasitics and without derates, from
-the Liberty views of run 9b (the same as the block's own timing, see below):
+the Liberty views of run 10b (the same as the block's own timing, see below), rising edge:
 
 =================  ===================  ===================
 corner             ``clk``              ``cfg_clk``
 =================  ===================  ===================
-slow_1p08V_125C    2.243 to 2.473 ns    2.439 to 2.526 ns
-fast_1p32V_m40C    0.951 to 1.046 ns    0.981 to 1.026 ns
+slow_1p08V_125C    2.227 to 2.483 ns    2.365 to 2.474 ns
+fast_1p32V_m40C    0.945 to 1.046 ns    0.959 to 1.005 ns
 =================  ===================  ===================
 
-Worst slack of the paths between the domains on the final database of run 9b, in OpenROAD with the
-functional constraints, their 5% OCV derates and the final parasitics:
+Worst slack of the paths between the domains on the final database of run 10b, in OpenROAD with the
+functional constraints, their 5% OCV derates and the final parasitics (``make domain-crossings``):
 
 =========================  ===================  ===================
 paths                      setup at slow (ns)   hold at fast (ns)
 =========================  ===================  ===================
-``clk`` to ``cfg_clk``     4.896                0.121
-``cfg_clk`` to ``clk``     3.526                0.128
+``clk`` to ``cfg_clk``     4.78                 0.15
+``cfg_clk`` to ``clk``     4.59                 0.25
 =========================  ===================  ===================
 
 A ``cfg_clk`` pin that is late against ``clk`` eats into the hold slack of the first row, and an
-early one into that of the second, so the chip must keep the two pins within 0.12 ns of each other at
+early one into that of the second, so the chip must keep the two pins within 0.15 ns of each other at
 the fast corner.
 
 Resets
@@ -110,18 +110,19 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``), 2.2 um wide at a 75.6 um
-pitch, which run north to south over the whole L (28 straps of each net in the LEF of run 9b).
+pitch, which run north to south over the whole L (28 pin shapes of each net, as sign-off read them on
+run 10b).
 TopMetal2 is free for the chip's grid, which must join the TopMetal1 straps along their length.
 
 The specification allows 3% of static IR drop on each rail. The block's sign-off checks its own
 drop, fed at its TopMetal1 pins, against that limit, and read 0.08% (0.98 mV on ``VDD``, 0.85 mV on
-``VSS``) on run 9b. The drops of the chip's grid and the block's add, so the chip's own drop at the
+``VSS``) on run 10b. The drops of the chip's grid and the block's add, so the chip's own drop at the
 block's straps must stay within 3% less the block's figure.
 
 Metal fill and density
 ----------------------
 
-The block is not filled. The GDS of run 9b holds no fill (datatype 22) and no no-fill (datatype 23)
+The block is not filled. The GDS of run 10b holds no fill (datatype 22) and no no-fill (datatype 23)
 shape on any layer, and the kit's density rules were not run on the block, since it holds no fill.
 The chip fills the block's area with its own fill and runs the density rules over the whole die.
 Because the LEF obstructs every layer up to TopMetal1 over the L, that fill must be placed on the
@@ -134,7 +135,7 @@ The modes are ``func`` and ``shift``. In functional mode ``scan_mode`` and ``sca
 at 0 and the chain inputs low. In shift mode ``scan_mode`` is 1 and both clocks run at 20 MHz in
 phase. ``scan_en`` is free in shift mode. It is 1 while the chains shift and 0 for capture, and it
 is timed with the scan inputs' budget (10 ns of the 50 ns period). Eight chains run from
-``scan_in[i]`` to ``scan_out[i]``, with the lengths traced on the final database of run 9b:
+``scan_in[i]`` to ``scan_out[i]``, with the lengths traced on the final database of run 10b:
 
 =======  ===========  =========================
 chains   clock        flops in each
@@ -233,8 +234,8 @@ pins. It fails on a missing or extra pin, a moved box, a library of another corn
 of more than 5 ps. The resets and ``scan_out``, which only a ``set_max_delay`` bounds in the
 block, are not compared.
 
-On the views of run 9b (final database ``build/flow/final/sabf.odb``) the read-back passed at both
-corners. Over 550 port checks at each corner the largest difference was 0.4 ps at slow and 0.3 ps
+On the views of run 10b (final database ``build/flow/final/sabf.odb``) the read-back passed at both
+corners. Over 550 port checks at each corner the largest difference was 0.5 ps at slow and 0.3 ps
 at fast, and the insertion delays agreed to 0.1 ps.
 
 Constraints

@@ -29,10 +29,10 @@ every gate before the tree is built:
   placed at the centre of its registers;
 - every copy shares the enable, ``scan_en`` and clock input of the original.
 
-The 63 gates became 333 in run cts-9b. The tree builder treats each gate as a macro sink and
+The 63 gates became 333 in runs cts-9b and cts-10. The tree builder treats each gate as a macro sink and
 builds a separate tree below it, without its own latency balancing. The clock tree stage then
-delays the early sink groups with ``sg13g2_buf_2`` buffers against measured arrivals
-(:doc:`floorplan`).
+delays the early sink groups with ``sg13g2_buf_2`` buffers against measured arrivals, or
+``sg13g2_buf_4`` where a group's loads spread over 150 um (:doc:`floorplan`).
 
 Registers without a load enable of their own, and enables that drive fewer than four registers,
 stay on the ungated branch of their clock. On eco-7b these are 81 registers: the two reset
@@ -74,48 +74,88 @@ workload on the netlist of a database:
 Results
 -------
 
-The figures below were measured on the final database of run 9b (``make clock-gating`` and
-``make idle-power``), the database that sign-off read. eco-7b's figures are kept for comparison.
+The figures below were measured on the final database of run 10b (``make clock-gating`` and
+``make idle-power``, run by ``make signoff``), the database that sign-off read and that release 1.0
+hands over. Run 9b's and eco-7b's figures are kept for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
+     - run 10b
      - run 9b
      - eco-7b
    * - registers behind clock gates
      - at least 85%
      - 98.6% (5,910 of 5,991)
      - 98.6%
+     - 98.6%
    * - ``clk`` registers behind clock gates
      -
      - 98.9% (5,743 of 5,805)
+     - 98.9%
      - 98.9%
    * - ``cfg_clk`` registers behind clock gates
      -
      - 89.8% (167 of 186)
      - 89.8%
+     - 89.8%
    * - standard-cell power, full load
      -
+     - 46.453 mW
      - 46.428 mW
      - 49.207 mW
    * - standard-cell power, idle
      -
+     - 4.840 mW
      - 4.827 mW
      - 6.636 mW
    * - idle over full load
      - at most 18%
      - 10.4%
+     - 10.4%
      - 13.5%
    * - SRAM power, full load and idle
      -
      - 24.388 and 0.282 mW
+     - 24.388 and 0.282 mW
      -
 
 Idle power fell against eco-7b because the clock tree stage now balances with 338
-``sg13g2_buf_2`` buffers where the tree builder had inserted 276 ``sg13g2_buf_4``, and because there
-are 333 gate copies instead of 591. Both windows had simulated activity on every pin.
+``sg13g2_buf_2`` buffers (run 9b; run 10b: 324 and 13 ``sg13g2_buf_4``) where the tree builder had
+inserted 276 ``sg13g2_buf_4``, and because there are 333 gate copies instead of 591. Run 10b's idle
+figure is 0.013 mW above run 9b's; the two differ in those 13 stronger balance buffers and in the
+ECO's buffers, and the difference was not divided between them. Both windows had simulated activity
+on every pin, 143,963 of 143,963, in run 10b.
+
+Where the idle power goes
+-------------------------
+
+``make idle-power-split`` (``scripts/idle_power_split.tcl``) reads the idle window's activity of
+``make idle-power`` onto the same database and divides the standard-cell power by cell. The tree
+above the gates is every buffer or inverter reached from the clock ports through buffers and
+inverters alone, the tree below them every one reached so from a gate's output, and a register is
+gated when its clock pin is reached so from a gate. On the final database of run 10b, at the typical
+corner:
+
+=================================  =========  ======
+idle window                        mW         share
+=================================  =========  ======
+clock tree above the gates         3.722      76.9%
+clock gates (333 copies)           0.600      12.4%
+clock tree below the gates         0.034      0.7%
+registers behind gates (5,910)     0.099      2.0%
+ungated registers (81)             0.376      7.8%
+every other cell                   0.010      0.2%
+standard cells in all              4.840
+of which leakage                   0.009      0.2%
+=================================  =========  ======
+
+633 buffers and inverters lie above the gates and 1,913 below. The tree above the gates, which
+toggles in every cycle whatever the enables do, is three quarters of the idle power; the ungated
+registers, which see every clock edge, take most of the rest. Leakage is negligible at the typical
+corner.
 
 Delay buffers above the gates
 -----------------------------

@@ -270,3 +270,43 @@ stage.
      - 0 (router), kit deck clean
      - 1,403,807
      - 07-floorplan-and-closure.rst
+   * - grt-10
+     - 6
+     - global route from a clean checkout of ``7c2f02e`` (balance buffers by spread)
+     - 0.00 (-0.46 before repair)
+     - 0.00
+     - +0.08
+     - 0
+     -
+     - wirelength 3,342,585 um
+     - 08-clean-rebuild-and-release.rst
+   * - route-10
+     - 6
+     - detailed route, extracted at sign-off's corners
+     - +0.31 (flow)
+     - 0.00
+     - -0.04
+     -
+     - 0 (router)
+     - 1,404,075
+     - 08-clean-rebuild-and-release.rst
+   * - eco-10a
+     - 6
+     - ECO and ECO check; the check stopped the flow (one endpoint behind an ECO ``sg13g2_buf_1``)
+     - -0.003 (flow)
+     - -0.003
+     - +0.06
+     - 0
+     - 0 (router)
+     -
+     - 08-clean-rebuild-and-release.rst
+   * - eco-10b
+     - 6
+     - ECO without the weakest wire buffers, ECO check, GDS; whole sign-off run
+     - +0.198 (sign-off)
+     - 0.00
+     - +0.057 (sign-off)
+     - 0
+     - 0 (router), kit deck clean
+     - 1,404,529
+     - 08-clean-rebuild-and-release.rst
