@@ -214,7 +214,7 @@ What the views leave out
   ``sabf_func.sdc``, which hold the block's 5% derates.
 - Power. The Liberty views hold no leakage or internal power. The chip's power analysis reads
   ``sabf.v`` with the SPEF and its own activity, in which the SRAMs come with their own views. On
-  run 9b the standard cells drew 46.428 mW at full load and 4.827 mW idle at the typical corner
+  run 10b the standard cells drew 46.453 mW at full load and 4.840 mW idle at the typical corner
   (:doc:`power`).
 - Shift mode. It is not modelled, so it is timed flat with ``sabf.v``, the SPEF and
   ``sabf_shift.sdc``.

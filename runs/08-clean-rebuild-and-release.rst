@@ -134,7 +134,10 @@ checks) and exited with 1 because of the sign-off verdict above.
 
 On the same database ``make views views-readback`` wrote the views and read them back in 293 s: 550
 port checks at each corner, the largest difference 0.5 ps at slow and 0.3 ps at fast, the insertion
-delays equal, ``differences: 0``. ``make idle-power-split`` divided the idle power
+delays equal, ``differences: 0``. Not compared: the resets and ``scan_out``, which only a
+``set_max_delay`` bounds in the block, and ``scan_en``, ``scan_mode``, ``scan_in``, ``axi_wstrb`` and
+address bits 1 and 0, which have no timed path in the block or at the top; the GDS, netlist, SPEF
+and SDC views are copies of the final stage's files and were not read back. ``make idle-power-split`` divided the idle power
 (``doc/power.rst``), and ``make domain-crossings`` gave the slack between the clock domains
 (``doc/integration.rst``).
 
