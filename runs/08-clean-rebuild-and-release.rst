@@ -11,7 +11,15 @@ was made three times:
   the whole sign-off command.
 - run 10c: ``make signoff`` in a second clean checkout of ``bf1c206``, with an empty ``build/``.
 
-@@RUN10C@@
+Run 10c's databases (``synth``, ``cts``, ``route``, ``eco`` and ``final``) and its netlist are
+byte for byte those of run 10b, and its GDS differs only in the dates of its library and structure
+records (217 records, no other). Before its sign-off step, that checkout was moved to ``e07d630``,
+which only empties ``signoff/pending``; no stage's inputs changed, so nothing was rebuilt.
+
+Stage times of run 10c on 8 threads, with other runs beside it: synthesis 44 s, floorplan 14 s,
+grid 5 s, placement 284 s, scan 30 s, clock tree 277 s, global route 181 s, detailed route 2,722 s,
+extraction 24 s, ECO 2,285 s, its extraction 33 s and check 72 s, final 92 s, GDS 9 s: 1 h 41 min
+to the GDS.
 
 Clock pin slew at typical
 -------------------------
@@ -141,4 +149,54 @@ and SDC views are copies of the final stage's files and were not read back. ``ma
 (``doc/power.rst``), and ``make domain-crossings`` gave the slack between the clock domains
 (``doc/integration.rst``).
 
-@@RELEASE@@
+Release 1.0
+-----------
+
+``signoff run signoff/sabf.toml -j 8 --release`` ran in the project's own checkout at ``1f93028``
+(the commit that holds run 10b's record and the emptied pending list), with ``build/`` linked to run
+10b's results, and took 1,910 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  placement    3 of 3 items passed, 81 s
+    PASS  equiv        6 of 6 items passed, 107 s
+    PASS  antenna      1 of 1 items passed, 110 s
+    PASS  grid         7 of 7 items passed, 118 s
+    PASS  crossings    7 of 7 items passed, 122 s
+    PASS  bench        16 of 16 items passed, 311 s
+    PASS  parasitics   3 of 3 items passed, 525 s
+    PASS  electrical   19 of 19 items passed, 527 s
+    PASS  corners      12 of 12 items passed, 531 s
+    PASS  slack        36 of 36 items passed, 533 s
+    PASS  gatesim      24 of 24 items passed, 549 s
+    PASS  macros       11 of 11 items passed, 565 s
+    PASS  coverage     3 of 3 items passed, 582 s
+    PASS  routing      6 of 6 items passed, 606 s
+    PASS  power        4 of 4 items passed, 638 s
+    PASS  exceptions   3 of 3 items passed, 648 s
+    PASS  clocks       16 of 16 items passed, 649 s
+    PASS  constrained  19 of 19 items passed, 650 s
+    PASS  sdc          21 of 21 items passed, 650 s
+    PASS  ir           2 of 2 items passed, 773 s
+    PASS  rtl          6 of 6 items passed, 779 s
+    PASS  mutants      2 of 2 items passed, 805 s
+    PASS  lvs          11 of 11 items passed, 985 s
+    PASS  drc          3 of 3 items passed, 1062 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 842 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sabf: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal run 10b's (setup +0.198 ns, hold +0.057 ns, clock pin slew 90.825 ps, IR drop
+0.08%), and ``record`` found all 20 within 2% of ``runs/signoff.csv``. The release's DRC left the
+kit's extra rules out; the whole run on the same GDS before it ran them and passed (3,233 s).
+
+The views of release 1.0 are those ``make views`` wrote from run 10b's final database (GDS, LEF,
+Liberty at slow, typical and fast, netlist, SPEF at three corners, SDC for ``func`` and ``shift``),
+read back as above; none is committed.
+
+@@RUN10C_RESULT@@

@@ -310,3 +310,13 @@ stage.
      - 0 (router), kit deck clean
      - 1,404,529
      - 08-clean-rebuild-and-release.rst
+   * - release-1.0
+     - 6
+     - ``signoff run --release`` on run 10b's GDS: SIGNOFF PASS
+     - +0.198 (sign-off)
+     - 0.00
+     - +0.057 (sign-off)
+     - 0
+     - 0 (router), kit deck clean
+     - 1,404,529
+     - 08-clean-rebuild-and-release.rst

@@ -9,10 +9,10 @@ streams each finished group on a 144-bit valid/ready stream. It is one flat IHP 
 
 ![Routed block, run 10b: Metal2 blue, Metal3 red, Metal4 green, Metal5 orange](runs/routed.png)
 
-Status: the whole sign-off command passed every check on run 10b but the clock check, which failed
-only on the pending row that run 10b made stale (`runs/08-clean-rebuild-and-release.rst`); the row
-is removed. The release run, `signoff run --release` on the same database, and the clean-checkout
-run 10c are recorded there when they end.
+The design is **signed off**: `signoff run signoff/sabf.toml --release` on the routed GDS of run
+10b printed `SIGNOFF PASS sabf: 31 passed; not applicable: frozen, rebuilt, levels` (release 1.0,
+below). Setup and hold are met in both modes at every corner, with no pin over its slew, capacitance
+or fanout limit, and DRC, LVS, IR and every project check pass. `signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -71,8 +71,7 @@ electrical limits at every corner, the GDS, the hand-off views and their read-ba
 (`make views views-readback`), the gating and idle-power report (`doc/power.rst`) and the
 integration notes (`doc/integration.rst`). `signoff/pending` is empty.
 
-Open: the verdict of the release run (`signoff run --release`) and of `make signoff` in a clean
-checkout (run 10c), both on run 10b's database.
+Open: nothing in `signoff/pending`. @@OPEN10C@@
 
 Known weaknesses, none of them a sign-off item:
 - Mutant #103 (line-memory enable stuck at 1) still survives the sign-off mutant check: it changes
@@ -89,6 +88,17 @@ Known weaknesses, none of them a sign-off item:
   ECO check after the reroute is what catches a miss (run 10a, -0.003 ns).
 - Liberty views carry no OCV derates and no power data; DRC density rules are not run and the block
   has no metal fill (`doc/integration.rst`).
+
+## Release 1.0
+
+| item | value |
+|---|---|
+| commit of the release run | `1f93028` (flow as in `bf1c206`; later commits change only documents, records and report scripts) |
+| layout | run 10b: `make signoff` in a clean checkout of `7c2f02e` to the detailed route, the ECO onward at `bf1c206`; run 10c, a clean checkout of `bf1c206` with an empty `build/`, gave the same databases byte for byte and a GDS equal but for its dates |
+| release run | `signoff run signoff/sabf.toml -j 8 --release`: SIGNOFF PASS, 31 passed, 1,910 s |
+| whole run before it | `make signoff` on run 10b: 28 passed, failed only on the stale pending row (removed in `e07d630`); DRC with the kit's extra rules passed there |
+| views | `make views` from run 10b's final database: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF (three corners), SDC (`func`, `shift`); read back by `make views-readback` with no difference |
+| record | `runs/08-clean-rebuild-and-release.rst`, `runs/signoff.csv` |
 
 ## Layout
 
