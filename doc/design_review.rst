@@ -262,7 +262,8 @@ A read of the constraints, the floorplan, the flow and the run records after run
        while the flow's default is 8, so a rebuild did not repeat the signed-off database.
      - ``flow_threads`` (8) in the common settings, set by ``flow/common.tcl`` for every stage and
        given to synthesis by ``flow/flow.mk``; the environment no longer changes it.
-     - every stage log of run 9 reads "Using 8 thread(s)"
+     - every stage log of run 9 reads "Using 8 thread(s)"; run 10c, a clean checkout rebuilt from an
+       empty ``build/``, gave databases byte for byte equal to run 10b's
    * - F3
      - clk skew at slow rose from 0.33 ns to 0.64 ns with ``sg13g2_buf_4`` delay buffers, with
        1,046 hold buffers after the tree.

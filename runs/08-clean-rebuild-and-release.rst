@@ -199,4 +199,19 @@ The views of release 1.0 are those ``make views`` wrote from run 10b's final dat
 Liberty at slow, typical and fast, netlist, SPEF at three corners, SDC for ``func`` and ``shift``),
 read back as above; none is committed.
 
-@@RUN10C_RESULT@@
+Clean rebuild
+-------------
+
+Run 10c, ``make signoff`` in a clean checkout with an empty ``build/``, ended with exit status 0
+after 10,543 s (2 h 56 min, with runs 10b and the release run beside it)::
+
+    SIGNOFF PASS sabf: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    FOUR_STATE PASS: 8619 clk cycles checked, 512 stream words, no unknown control output
+    LINE MEMORY ACCESS PASS
+    scan-shift: PASS (5991 registers in 8 chains, build/flow/final/sabf.odb, 77 s)
+    idle/full standard-cell power: 4.840 / 46.453 mW = 10.4% (limit 18%)
+    PASS clock gating: 98.6% of 5991 registers behind clock gates (at least 85%)
+    check_floorplan: all passed
+
+Its ``--record`` wrote a ``runs/signoff.csv`` equal to the committed one. ``lock`` had nothing to
+compare in that checkout, as in run 10b; ``record`` only writes in a ``--record`` run.

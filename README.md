@@ -34,7 +34,7 @@ Figures come from the runs named (`runs/08-clean-rebuild-and-release.rst`). Run 
 made by `make signoff` with the flow of `bf1c206`; run 10c, `make signoff` in a clean checkout of
 the same commit with an empty `build/`, gave byte-identical databases and netlists and a GDS that
 differs only in its dates. No later commit changes a stage's result. signoff-10b is the whole
-sign-off run on it, and `runs/signoff.csv` holds the figures it recorded.
+sign-off run on it, and `runs/signoff.csv` holds the figures it recorded (run 10c recorded the same).
 
 | target | requirement | measured | run | status |
 |---|---|---|---|---|
@@ -71,7 +71,8 @@ electrical limits at every corner, the GDS, the hand-off views and their read-ba
 (`make views views-readback`), the gating and idle-power report (`doc/power.rst`) and the
 integration notes (`doc/integration.rst`). `signoff/pending` is empty.
 
-Open: nothing in `signoff/pending`. @@OPEN10C@@
+Open: nothing in `signoff/pending`. `make signoff` from a clean checkout with an empty `build/`
+(run 10c) printed `SIGNOFF PASS sabf: 29 passed` and every own check passed.
 
 Known weaknesses, none of them a sign-off item:
 - Mutant #103 (line-memory enable stuck at 1) still survives the sign-off mutant check: it changes
@@ -80,7 +81,7 @@ Known weaknesses, none of them a sign-off item:
   is planted as a `[[fault]]` in `signoff/sabf.toml`, which the `faults` check passes.
 - The clock skew target of 0.20 ns at slow (`doc/floorplan.rst`) is not met: 0.282 ns on cts-10.
 - The lane 5 and lane 2 sums straddle two line-memory macros (review finding P1). Both meet timing
-  with margin; a bit map with two whole lanes in each macro would remove the straddles and needs an
+  with margin (lane 5 +1.53 ns at slow in the ECO check of run 10b); a bit map with two whole lanes in each macro would remove the straddles and needs an
   RTL change.
 - A partial re-route of a few nets on the routed block does not converge (runs 7 and 9), so the ECO
   routes every net again along the kept global routes, about 40 minutes on 8 threads.
@@ -96,6 +97,7 @@ Known weaknesses, none of them a sign-off item:
 | commit of the release run | `1f93028` (flow as in `bf1c206`; later commits change only documents, records and report scripts) |
 | layout | run 10b: `make signoff` in a clean checkout of `7c2f02e` to the detailed route, the ECO onward at `bf1c206`; run 10c, a clean checkout of `bf1c206` with an empty `build/`, gave the same databases byte for byte and a GDS equal but for its dates |
 | release run | `signoff run signoff/sabf.toml -j 8 --release`: SIGNOFF PASS, 31 passed, 1,910 s |
+| clean rebuild | run 10c: `make signoff` from an empty `build/`, exit 0 in 10,543 s, SIGNOFF PASS (29 passed; `lock` not applicable outside the project's own checkout), every own check passed |
 | whole run before it | `make signoff` on run 10b: 28 passed, failed only on the stale pending row (removed in `e07d630`); DRC with the kit's extra rules passed there |
 | views | `make views` from run 10b's final database: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF (three corners), SDC (`func`, `shift`); read back by `make views-readback` with no difference |
 | record | `runs/08-clean-rebuild-and-release.rst`, `runs/signoff.csv` |
@@ -132,7 +134,7 @@ placement, scan, clock tree, global route, detailed route, ECO and its check, fi
 runs the whole sign-off command with `--record`, which writes `runs/signoff.csv`, and then the
 project's own checks (`four-state`, `line-memory-accesses`, `scan-shift`, `idle-power`,
 `clock-gating`, `check-floorplan`). From an empty `build/` the flow took 1 h 41 min to the GDS on 8 threads (run 10c, with other
-runs beside it); sign-off and the own checks take about an hour and a quarter more. `make views` writes the hand-off
+runs beside it), and the whole `make signoff` 2 h 56 min. `make views` writes the hand-off
 views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC) into
 `build/views/`, as `doc/integration.rst` describes, and `make views-readback` reads them back at a
 small top level and compares them with the block.
