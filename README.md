@@ -127,7 +127,7 @@ the four-state simulation and the line-memory access check, `signoff run --only
 lock,design,bench,coverage,mutants`, takes the
 flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database and
-checks the floorplan and scan targets. It took 18 minutes on a clean checkout with an empty HOME.
+checks the floorplan and scan targets. It took 16 minutes (985 s) on a clean checkout of `48c926e` with an empty HOME.
 
 `make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid,
 placement, scan, clock tree, global route, detailed route, ECO and its check, final views and GDS),
