@@ -65,10 +65,10 @@ Whole sign-off run on run 10b
 -----------------------------
 
 ``make signoff`` ran ``signoff run signoff/sabf.toml -j 8 --record`` on run 10b's GDS, in the
-checkout under ``/var/cache``, where no ``../shared`` lies beside it, so ``lock`` had nothing to
-compare (it passes in the project's own checkout, see the release run below)::
+checkout under ``/var/cache``, outside the project's own folder, where ``lock`` found no locked files
+to compare and was not applicable (it passes in the project's own checkout, see the release run
+below). The other checks::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 21 s
     PASS  structure    7 of 7 items passed, 41 s
