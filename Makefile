@@ -7,6 +7,7 @@ CONFIG = signoff/sabf.toml
 
 include flow/flow.mk
 include flow/views.mk
+include flow/eco1.mk
 
 .PHONY: all cases cases-check check-model bench function early check-floorplan four-state line-memory-accesses scan-shift idle-power idle-power-split clock-gating clock-latency domain-crossings signoff picture routed-picture ci clean
 

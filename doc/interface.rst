@@ -120,13 +120,32 @@ address  name         access   fields                                           
 0x014    PERIOD       RO       [15:0] clk cycles between the last two firing completions,  core
                                saturating at 65,535, 0 until two have completed
 0x018    ID           RO       [31:16] 0x5ABF, [7:0] ``LANES``                             cfg
+0x01C    LOST_FIRINGS RW       [15:0] firings lost to overflow since the last clear,       core
+                               saturating at 65,535; a write of any value clears it
+                               (from release 1.1)
 =======  ===========  =======  ==========================================================  =======
 
 Unlisted fields read 0 and ignore writes, and a write to a read-only register is ignored with OKAY.
 Other addresses of the lower 4 KB read 0, ignore writes and answer DECERR. A write to ``N_ECHO``
 whose whole 32-bit value lies outside 1 to 496 answers SLVERR and leaves the register as it was. A
-core reset clears the ``STATUS`` bits, ``FIRING`` and ``PERIOD``. ``armed`` is set from arming until the core goes idle after a stop, and ``busy`` while the array
+core reset clears the ``STATUS`` bits, ``FIRING``, ``PERIOD`` and, from release 1.1, ``LOST_FIRINGS``. ``armed`` is set from arming until the core goes idle after a stop, and ``busy`` while the array
 processes a firing or drains, stalled or not.
+
+Lost-firing count
+~~~~~~~~~~~~~~~~~
+
+From release 1.1, ``LOST_FIRINGS`` counts the firings that echo-buffer overflow damaged, so that
+software can grade a frame by more than ``STATUS.overflow``. It counts one for the firing that an
+overflow cuts and one for each firing whose marker is dropped for lack of room. These are exactly
+the events that set ``STATUS.overflow``, and at most one occurs in a ``clk`` cycle. The count stops at
+65,535 and stays there until it is cleared.
+
+A write of any value clears the count. Like a write to ``STATUS``, it is answered with OKAY once the
+clear has reached the core, and a loss after that is counted again from 0. A read returns the count
+as the core held it when the read address was taken. A core reset clears the count, and a configuration reset alone
+keeps it. Neither arming nor a write to ``STATUS`` changes it, and a write to ``LOST_FIRINGS`` leaves the
+``STATUS`` bits as they are. Bits 31 to 16 read 0. Like ``STATUS``, it is a core resource (see below).
+In release 1.0 the address 0x01C is unmapped and answers DECERR.
 
 Pair table
 ~~~~~~~~~~
@@ -141,7 +160,8 @@ there is not staged.
 Accesses to core resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``STATUS``, ``FIRING``, ``PERIOD`` and the pair table belong to the core. While the core is in reset
+``STATUS``, ``FIRING``, ``PERIOD``, ``LOST_FIRINGS`` (from release 1.1) and the pair table belong to the
+core. While the core is in reset
 (``PORT_STATUS.core_in_reset``), an access to them answers SLVERR, has no effect, reads 0 and sets
 ``PORT_STATUS.core_error``. An access already under way when the core reset arrives ends the same
 way. ``CTRL``, ``N_ECHO``, ``PORT_STATUS`` and ``ID`` answer as usual during a core reset.
@@ -159,6 +179,19 @@ write to an entry while running             used from the next load of that entr
 lower word written twice before an upper    the last lower word is used, whatever entry it was
                                             addressed to
 status bit set and cleared in one cycle     the bit stays set
+loss and ``LOST_FIRINGS`` clear in one      (from release 1.1) the clear takes effect and the loss
+``clk`` cycle                               is counted after it, so the count reads 1
+read of ``LOST_FIRINGS`` in the cycle of a  (from release 1.1) the read returns the count with or
+loss                                        without that loss; the order is free, and the next read
+                                            includes it
+loss at a count of 65,535                   (from release 1.1) the count stays at 65,535
+``LOST_FIRINGS`` written while the core is  (from release 1.1) SLVERR and ``PORT_STATUS.core_error``
+in reset                                    set; the count is held at 0 by the reset and stays 0
+                                            once it ends
+``STATUS`` or ``LOST_FIRINGS`` write under    the transaction is abandoned; whether the clear takes
+way at a configuration reset                effect is free, and no clear follows after the reset
+                                            ends; the count and the ``STATUS`` bits are otherwise
+                                            kept
 write and read presented in one cycle       the write first
 ``run`` written 0 then 1 quickly            the core finishes, drains, goes idle and then arms
 ``N_ECHO`` written while armed              used from the next arming

@@ -250,7 +250,8 @@ reset                   effect
 ``rst_n`` alone         Clears capture, echo buffer pointers, array, sequencer, group state and
                         stream, and disarms the core. Keeps the configuration registers and the
                         SRAM contents. The register port answers every access to a core resource
-                        (pair table, ``STATUS``, ``FIRING``, ``PERIOD``) with SLVERR while the core
+                        (pair table, ``STATUS``, ``FIRING``, ``PERIOD``, ``LOST_FIRINGS``) with
+                        SLVERR while the core
                         is in reset, including one already under way when the reset arrives.
                         ``line_tvalid`` is low and ADC samples are ignored.
 ``cfg_rst_n`` alone     Returns the registers to their defaults, which clears ``run``. The core
@@ -289,6 +290,13 @@ Errors and recovery
 
 Every bit is sticky and cleared by writing 1. A bit that is set and cleared in the same cycle stays
 set.
+
+From release 1.1 the core also counts the firings lost to overflow in ``LOST_FIRINGS``: one for each
+event that sets ``STATUS.overflow``, that is, each cut firing and each dropped firing. The count is
+16 bits wide and saturates at 65,535. A write to ``LOST_FIRINGS`` crosses to the core as a status clear
+does and sets the count to 0, or to 1 when a loss falls in the same ``clk`` cycle. A core reset clears
+it, and arming does not. The lost-firing count of a case is given by the reference model
+(``lost_firings``).
 
 Clocks and modes
 ----------------

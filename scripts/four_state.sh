@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u
 
-work=build/checks/four_state
+work=${FOUR_STATE_WORK:-build/checks/four_state}
 log=$work/simulation.log
 time_limit=${FOUR_STATE_SECONDS:-600}
 
@@ -18,8 +18,9 @@ done
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
         $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "design.json not read"
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design) \
+    || fail "$design not read"
 for file in $models $rtl tests/four_state_tb.sv; do
     [ -f $file ] || fail "$file missing"
 done

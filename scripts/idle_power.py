@@ -79,6 +79,7 @@ def main():
     parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power of sabf.")
     parser.add_argument("db", nargs="?", default="build/flow/place.odb", help="OpenROAD database")
     parser.add_argument("--work", default="build/power", help="scratch folder")
+    parser.add_argument("--design", default="design.json", help="design description")
     parser.add_argument("--limit", type=float, default=18.0, help="highest idle share of full load, percent")
     parser.add_argument("--min-annotated", type=float, default=0.95,
                         help="lowest share of pins with simulated activity")
@@ -91,7 +92,7 @@ def main():
     if not db.exists():
         fail(f"no database {db}")
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     memories = [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     memories += [SRAM_MODELS / f"{macro}.v" for macro in design["macros"]]
     for model in memories:

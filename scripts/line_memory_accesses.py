@@ -48,10 +48,11 @@ def run(command, log):
 def main():
     parser = argparse.ArgumentParser(description="Line-memory accesses of the sabf workload run.")
     parser.add_argument("--work", default="build/line_memory_accesses", help="scratch folder")
+    parser.add_argument("--design", default="design.json", help="design description")
     args = parser.parse_args()
     work = (ROOT / args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     memories = [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     memories += [SRAM_MODELS / f"{macro}.v" for macro in design["macros"]]
     for model in memories:

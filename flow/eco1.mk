@@ -1,0 +1,116 @@
+# ECO 1: LOST-FIRING COUNT ON RELEASE 1.0
+# The patches in eco/ are applied to a copy of the sources, which is synthesized with the settings
+# of release 1.0 into its own ORFS folder. The ECO stages then work on release 1.0's final database.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(ECO1_DIR)/orfs NUM_CORES=$(FLOW_NUM_CORES) TMPDIR=/tmp
+ECO1_ORFS_RESULTS = $(ECO1_DIR)/orfs/results/ihp-sg13g2/sabf/base
+ECO1_ORFS_REPORTS = $(ECO1_DIR)/orfs/reports/ihp-sg13g2/sabf/base
+ECO1_HASH = $(ECO1_DIR)/hash
+
+.PHONY: eco1-sources eco1-synth
+
+eco1-sources: $(ECO1_SRC)/patched.ok
+eco1-synth: $(ECO1_DIR)/synth/sabf.v
+
+$(ECO1_HASH)/sources.sha: FORCE
+	@mkdir -p $(ECO1_HASH)
+	@set -o pipefail; cat $(ECO1_PATCHES) $(FLOW_RTL) tb/sabf_tb.sv model/*.py | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1 sources: inputs changed"; fi
+
+# PATCHED COPY
+$(ECO1_SRC)/patched.ok: $(ECO1_HASH)/sources.sha
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model tests $(ECO1_SRC)/
+	set -e; for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch; done
+	$(PYTHON) $(ECO1_SRC)/model/gen_cases.py --out $(ECO1_SRC)/tests/cases
+	touch $@
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO1_DIR)/synth/sabf.v: $(ECO1_SRC)/patched.ok flow/config.mk flow/synth.tcl
+	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/synth
+	rm -f $(ECO1_ORFS_RESULTS)/1_*
+	$(ECO1_FLOW_ORFS) VERILOG_FILES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))" synth \
+		> $(ECO1_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO1_DIR)/logs/synth.log; exit 1; }
+	cp $(ECO1_ORFS_REPORTS)/synth_stat.txt $(ECO1_DIR)/synth/synth_stat.txt
+	cp $(ECO1_ORFS_RESULTS)/1_2_yosys.v $@
+
+# CONES
+# The patched netlist as Yosys JSON, for the cone walk; the registers of 1.0 come from its netlist.
+ECO1_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach cell,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(FLOW_SRAM)/lib/$(cell)_slow_1p08V_125C.lib)
+
+$(ECO1_DIR)/cones/plan.json: $(ECO1_DIR)/synth/sabf.v flow/eco1_cones.py flow/settings/eco1.tcl | $(FLOW_DIR)/synth.odb
+	@mkdir -p $(ECO1_DIR)/cones
+	yosys -q -p "$(foreach lib,$(ECO1_LIBS),read_liberty -lib $(lib);) read_verilog $<; hierarchy -top sabf; write_json $(ECO1_DIR)/cones/patched.json"
+	sed -n 's/^ *sg13g2_dfrbpq_1 \\\([^ ]*\) .*/\1/p' $(FLOW_DIR)/synth/sabf.v | sort > $(ECO1_DIR)/cones/base_registers.txt
+	$(PYTHON) flow/eco1_cones.py $(ECO1_DIR)/cones/patched.json $(ECO1_DIR)/cones/base_registers.txt \
+		flow/settings/eco1.tcl $@
+
+# ECO STAGE
+# Works on release 1.0's final database and writes its own.
+.PHONY: eco1
+eco1: $(ECO1_DIR)/final/sabf.gds
+
+$(ECO1_DIR)/eco.odb: $(ECO1_DIR)/cones/plan.json flow/eco1.tcl | $(FLOW_DIR)/final/sabf.odb
+	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
+	rm -f $@
+	$(FLOW_TIME) "eco1 %e s" env FLOW_BUILD_DIR=$(ECO1_DIR) $(FLOW_OPENROAD) flow/eco1.tcl > $(ECO1_DIR)/logs/eco1.log 2>&1 \
+		|| { rm -f $@; tail -20 $(ECO1_DIR)/logs/eco1.log; exit 1; }
+
+# CHECK AND VIEWS
+# The stage scripts of 1.0 serve here with the ECO's folder: the routed result is extracted and must
+# meet every electrical and timing limit, and the final database, netlists, parasitics and GDS are
+# written as for 1.0.
+$(ECO1_DIR)/eco/eco_check.ok: $(ECO1_DIR)/eco.odb flow/eco_check.tcl
+	@mkdir -p $(ECO1_DIR)/eco
+	rm -f $@
+	env EXTRACT_DB=$(ECO1_DIR)/eco.odb EXTRACT_PREFIX=$(ECO1_DIR)/eco/eco \
+		$(FLOW_OPENROAD) flow/extract.tcl > $(ECO1_DIR)/logs/extract_eco.log 2>&1 \
+		|| { tail -20 $(ECO1_DIR)/logs/extract_eco.log; exit 1; }
+	env FLOW_BUILD_DIR=$(ECO1_DIR) $(FLOW_OPENROAD) flow/eco_check.tcl > $(ECO1_DIR)/logs/eco_check.log 2>&1 \
+		|| { grep -h "eco check\|FLW-0060" $(ECO1_DIR)/logs/eco_check.log; exit 1; }
+	grep -h "eco check" $(ECO1_DIR)/logs/eco_check.log
+	touch $@
+
+$(ECO1_DIR)/final/sabf.odb: $(ECO1_DIR)/eco/eco_check.ok flow/final.tcl
+	@mkdir -p $(ECO1_DIR)/final
+	env FLOW_BUILD_DIR=$(ECO1_DIR) $(FLOW_OPENROAD) flow/final.tcl > $(ECO1_DIR)/logs/final.log 2>&1 \
+		|| { rm -f $@; tail -20 $(ECO1_DIR)/logs/final.log; exit 1; }
+
+$(ECO1_DIR)/final/klayout.lyt: $(ECO1_DIR)/final/sabf.odb
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
+		--output $@ --lef-files $(FLOW_LEFS) --reference-dir $(ECO1_DIR)/final \
+		--map-files $(FLOW_PLATFORM)/sg13g2.map
+
+$(ECO1_DIR)/final/sabf.gds: $(ECO1_DIR)/final/sabf.odb $(ECO1_DIR)/final/klayout.lyt
+	env GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_16x2_.*" klayout -zz -rd design_name=sabf \
+		-rd in_def=$(ECO1_DIR)/final/sabf.def -rd in_files="$(FLOW_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(ECO1_DIR)/final/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO1_DIR)/logs/gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(ECO1_DIR)/logs/gds.log; exit 1; }
+
+# OWN CHECKS ON THE PATCHED DESIGN
+.PHONY: eco1-four-state eco1-line-memory-accesses eco1-signoff
+
+eco1-four-state: eco1-sources
+	DESIGN_JSON=eco/sabf_eco1.json FOUR_STATE_WORK=$(ECO1_DIR)/checks/four_state scripts/four_state.sh
+
+eco1-line-memory-accesses: eco1-sources
+	$(PYTHON) scripts/line_memory_accesses.py --design eco/sabf_eco1.json --work $(ECO1_DIR)/line_memory_accesses
+
+# SIGN-OFF OF THE ECO
+# The ECO is built on release 1.0's final database, signed off with its own configuration, and the
+# own checks run on its database. Every step runs, and the target fails if any of them failed.
+eco1-signoff: eco1
+	status=0; \
+	$(SIGNOFF) run signoff/sabf_eco1.toml -j $(SIGNOFF_CORES) --record --out build/signoff/sabf_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-four-state || status=1; \
+	$(MAKE) --no-print-directory eco1-line-memory-accesses || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO1_DIR)/final/sabf.odb || status=1; \
+	$(PYTHON) scripts/idle_power.py $(ECO1_DIR)/final/sabf.odb --design eco/sabf_eco1.json --work $(ECO1_DIR)/power || status=1; \
+	$(MAKE) --no-print-directory clock-gating GATING_DB=$(ECO1_DIR)/final/sabf.odb || status=1; \
+	PLACED_DB=$(ECO1_DIR)/final/sabf.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
