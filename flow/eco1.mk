@@ -10,17 +10,47 @@ ECO1_ORFS_RESULTS = $(ECO1_DIR)/orfs/results/ihp-sg13g2/sabf/base
 ECO1_ORFS_REPORTS = $(ECO1_DIR)/orfs/reports/ihp-sg13g2/sabf/base
 ECO1_HASH = $(ECO1_DIR)/hash
 
-.PHONY: eco1-sources eco1-synth
+.PHONY: eco1-sources eco1-synth eco1
 
 eco1-sources: $(ECO1_SRC)/patched.ok
 eco1-synth: $(ECO1_DIR)/synth/sabf.v
+eco1: $(ECO1_DIR)/final/sabf.gds
+
+# STAGE INPUTS
+# As in the flow of 1.0, a stage is redone when the content of its inputs or of the stage before
+# changes. Synthesis follows the patched RTL only, so a bench or model patch leaves the layout.
+ECO1_INPUTS_sources = $(ECO1_PATCHES) $(FLOW_RTL) tb/sabf_tb.sv $(wildcard model/*.py) $(wildcard tests/cases/*)
+ECO1_INPUTS_synth = flow/config.mk flow/synth.tcl
+ECO1_INPUTS_cones = flow/eco1_cones.py flow/settings/eco1.tcl $(FLOW_DIR)/synth/sabf.v
+ECO1_INPUTS_placed = flow/eco1.tcl flow/settings/eco1.tcl
+ECO1_INPUTS_route = flow/eco1_route.tcl
+ECO1_INPUTS_check = flow/extract.tcl flow/eco_check.tcl flow/review_paths.tcl flow/constraints/sabf_func.sdc
+ECO1_INPUTS_final = flow/final.tcl
+
+$(ECO1_HASH)/synth.sha: $(ECO1_SRC)/patched.ok
+$(ECO1_HASH)/cones.sha: $(ECO1_HASH)/synth.sha $(FLOW_HASH)/final.sha
+$(ECO1_HASH)/placed.sha: $(ECO1_HASH)/cones.sha
+$(ECO1_HASH)/route.sha: $(ECO1_HASH)/placed.sha
+$(ECO1_HASH)/check.sha: $(ECO1_HASH)/route.sha
+$(ECO1_HASH)/final.sha: $(ECO1_HASH)/check.sha
 
 $(ECO1_HASH)/sources.sha: FORCE
 	@mkdir -p $(ECO1_HASH)
-	@set -o pipefail; cat $(ECO1_PATCHES) $(FLOW_RTL) tb/sabf_tb.sv model/*.py | sha256sum > $@.new
+	@set -o pipefail; { echo $(ECO1_INPUTS_sources); cat $(ECO1_INPUTS_sources); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1 sources: inputs changed"; fi
 
+# The synthesis hash reads the patched RTL, which exists once the copy is made.
+$(ECO1_HASH)/synth.sha: FORCE
+	@set -o pipefail; { cat $(ECO1_INPUTS_synth) $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1 synth: inputs changed"; fi
+
+$(ECO1_HASH)/%.sha: FORCE
+	@mkdir -p $(ECO1_HASH)
+	@set -o pipefail; { echo $(ECO1_INPUTS_$*); cat $(ECO1_INPUTS_$*) $(filter %.sha,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1 $*: inputs changed"; fi
+
 # PATCHED COPY
+# The patched generator writes the patched copy's cases.
 $(ECO1_SRC)/patched.ok: $(ECO1_HASH)/sources.sha
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r rtl tb model tests $(ECO1_SRC)/
@@ -29,7 +59,7 @@ $(ECO1_SRC)/patched.ok: $(ECO1_HASH)/sources.sha
 	touch $@
 
 # SYNTHESIS OF THE PATCHED RTL
-$(ECO1_DIR)/synth/sabf.v: $(ECO1_SRC)/patched.ok flow/config.mk flow/synth.tcl
+$(ECO1_DIR)/synth/sabf.v: $(ECO1_HASH)/synth.sha
 	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/synth
 	rm -f $(ECO1_ORFS_RESULTS)/1_*
 	$(ECO1_FLOW_ORFS) VERILOG_FILES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))" synth \
@@ -42,29 +72,32 @@ $(ECO1_DIR)/synth/sabf.v: $(ECO1_SRC)/patched.ok flow/config.mk flow/synth.tcl
 ECO1_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach cell,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(FLOW_SRAM)/lib/$(cell)_slow_1p08V_125C.lib)
 
-$(ECO1_DIR)/cones/plan.json: $(ECO1_DIR)/synth/sabf.v flow/eco1_cones.py flow/settings/eco1.tcl | $(FLOW_DIR)/synth.odb
+$(ECO1_DIR)/cones/plan.json: $(ECO1_HASH)/cones.sha | $(ECO1_DIR)/synth/sabf.v $(FLOW_DIR)/synth.odb
 	@mkdir -p $(ECO1_DIR)/cones
-	yosys -q -p "$(foreach lib,$(ECO1_LIBS),read_liberty -lib $(lib);) read_verilog $<; hierarchy -top sabf; write_json $(ECO1_DIR)/cones/patched.json"
+	yosys -q -p "$(foreach lib,$(ECO1_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO1_DIR)/synth/sabf.v; hierarchy -top sabf; write_json $(ECO1_DIR)/cones/patched.json"
 	sed -n 's/^ *sg13g2_dfrbpq_1 \\\([^ ]*\) .*/\1/p' $(FLOW_DIR)/synth/sabf.v | sort > $(ECO1_DIR)/cones/base_registers.txt
 	$(PYTHON) flow/eco1_cones.py $(ECO1_DIR)/cones/patched.json $(ECO1_DIR)/cones/base_registers.txt \
 		flow/settings/eco1.tcl $@
 
-# ECO STAGE
-# Works on release 1.0's final database and writes its own.
-.PHONY: eco1
-eco1: $(ECO1_DIR)/final/sabf.gds
-
-$(ECO1_DIR)/eco.odb: $(ECO1_DIR)/cones/plan.json flow/eco1.tcl | $(FLOW_DIR)/final/sabf.odb
+# ECO STAGES
+# Both work on release 1.0's final database: the first edits, places and globally routes, the
+# second routes the ECO's nets in detail and splices them into the first one's database.
+$(ECO1_DIR)/eco1_placed.odb: $(ECO1_HASH)/placed.sha | $(ECO1_DIR)/cones/plan.json $(FLOW_DIR)/final/sabf.odb
 	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
 	rm -f $@
-	$(FLOW_TIME) "eco1 %e s" env FLOW_BUILD_DIR=$(ECO1_DIR) $(FLOW_OPENROAD) flow/eco1.tcl > $(ECO1_DIR)/logs/eco1.log 2>&1 \
-		|| { rm -f $@; tail -20 $(ECO1_DIR)/logs/eco1.log; exit 1; }
+	$(FLOW_TIME) "eco1 placed %e s" env FLOW_BUILD_DIR=$(ECO1_DIR) $(FLOW_OPENROAD) flow/eco1.tcl \
+		> $(ECO1_DIR)/logs/eco1.log 2>&1 || { rm -f $@; tail -20 $(ECO1_DIR)/logs/eco1.log; exit 1; }
+
+$(ECO1_DIR)/eco.odb: $(ECO1_HASH)/route.sha | $(ECO1_DIR)/eco1_placed.odb
+	rm -f $@
+	$(FLOW_TIME) "eco1 route %e s" env FLOW_BUILD_DIR=$(ECO1_DIR) $(FLOW_OPENROAD) flow/eco1_route.tcl \
+		> $(ECO1_DIR)/logs/eco1_route.log 2>&1 || { rm -f $@; tail -20 $(ECO1_DIR)/logs/eco1_route.log; exit 1; }
 
 # CHECK AND VIEWS
 # The stage scripts of 1.0 serve here with the ECO's folder: the routed result is extracted and must
 # meet every electrical and timing limit, and the final database, netlists, parasitics and GDS are
 # written as for 1.0.
-$(ECO1_DIR)/eco/eco_check.ok: $(ECO1_DIR)/eco.odb flow/eco_check.tcl
+$(ECO1_DIR)/eco/eco_check.ok: $(ECO1_HASH)/check.sha | $(ECO1_DIR)/eco.odb
 	@mkdir -p $(ECO1_DIR)/eco
 	rm -f $@
 	env EXTRACT_DB=$(ECO1_DIR)/eco.odb EXTRACT_PREFIX=$(ECO1_DIR)/eco/eco \
@@ -75,9 +108,9 @@ $(ECO1_DIR)/eco/eco_check.ok: $(ECO1_DIR)/eco.odb flow/eco_check.tcl
 	grep -h "eco check" $(ECO1_DIR)/logs/eco_check.log
 	touch $@
 
-$(ECO1_DIR)/final/sabf.odb: $(ECO1_DIR)/eco/eco_check.ok flow/final.tcl
+$(ECO1_DIR)/final/sabf.odb: $(ECO1_HASH)/final.sha | $(ECO1_DIR)/eco/eco_check.ok
 	@mkdir -p $(ECO1_DIR)/final
-	env FLOW_BUILD_DIR=$(ECO1_DIR) $(FLOW_OPENROAD) flow/final.tcl > $(ECO1_DIR)/logs/final.log 2>&1 \
+	$(FLOW_TIME) "eco1 final %e s" env FLOW_BUILD_DIR=$(ECO1_DIR) $(FLOW_OPENROAD) flow/final.tcl > $(ECO1_DIR)/logs/final.log 2>&1 \
 		|| { rm -f $@; tail -20 $(ECO1_DIR)/logs/final.log; exit 1; }
 
 $(ECO1_DIR)/final/klayout.lyt: $(ECO1_DIR)/final/sabf.odb

@@ -836,27 +836,8 @@ puts "eco1: [llength $cleared] nets of 1.0 cleared from the new cells"
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-set route_arguments [list -output_drc $build_dir/reports/eco1_drc.rpt -or_seed $route_seed \
-    -droute_end_iter $route_iterations -verbose 1]
-if {[catch {detailed_route {*}$route_arguments} message]} {
-    write_db $build_dir/eco_unrouted.odb
-    utl::error FLW 109 "detailed route stopped: $message"
-}
-set round 0
-while {[check_antennas -report_file $build_dir/reports/eco1_antennas.rpt] && $round < $antenna_rounds} {
-    remove_fillers
-    antenna_repair
-    filler_placement $fill_cells
-    global_connect
-    detailed_route {*}$route_arguments
-    incr round
-}
 
-# CHECKS AND REPORT
-if {![design_is_routed]} {
-    utl::error FLW 107 "unrouted nets remain after the ECO"
-}
-check_supplies
+# The report of what changed is written here, and the routed stage adds its own.
 set report [open $build_dir/reports/eco1_changes.rpt w]
 puts $report "new cells: [llength $new_cells] before repair"
 puts $report "cells of 1.0 removed: [llength $removed]"
@@ -874,5 +855,4 @@ puts $report [join $rerouted "\n"]
 puts $report "nets of 1.0 routed again to clear the new cells: [llength $cleared]"
 puts $report [join $cleared "\n"]
 close $report
-report_design_area
-save_stage eco
+save_stage eco1_placed
