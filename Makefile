@@ -80,8 +80,9 @@ domain-crossings: | $(CROSSING_DB)
 
 # SIGN-OFF
 # Rebuilds every result from the sources to GDS, then runs the sign-off command, which writes its
-# figures to runs/signoff.csv, and the project's own checks. Every step runs, and the target fails
-# if any of them failed.
+# figures to runs/signoff.csv, and the project's own checks. ECO 1 is then built on release 1.0's
+# final database and signed off with its own configuration and the same checks. Every step runs,
+# and the target fails if any of them failed.
 signoff: gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/sabf || status=1; \
@@ -91,6 +92,7 @@ signoff: gds
 	$(MAKE) --no-print-directory idle-power POWER_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
 	$(MAKE) --no-print-directory clock-gating GATING_DB=$(FLOW_DIR)/final/sabf.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # The picture in runs/ is drawn from the placed database: macros hatched, registers coloured by unit.

@@ -294,3 +294,87 @@ A read of the constraints, the floorplan, the flow and the run records after run
        ones. Each stage is redone when the hash of its inputs and of the stage before changes.
      - A checkout with ``build/`` kept and all dates new rebuilt nothing (run record); in run 10b a
        changed ECO script redid only the ECO, its check, the final stage and the GDS
+
+Review of ECO 1 (lost-firing count)
+-----------------------------------
+
+The interface note and the ECO plan (:doc:`eco_lost_firings`) were reviewed against the requirements
+before the ECO was written, by working cases through them. Nothing was run in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The counter's new clock gate took its clock from a ``clk`` leaf nearby, which is most often
+       behind a gate of 1.0. During a ``line_tready`` stall that gate stops, so losses and clears are
+       missed while ``STATUS.overflow`` is set, and the database no longer matches the netlist.
+     - The gate copies take their clock only from a net that traces back to ``clk`` through buffers;
+       ``flow/eco1.tcl`` stops (FLW-0105) if no such net has room.
+     - overflow run, part lost_stall (cut and drops with the array stopped); sign-off equiv and
+       gatesim on the ECO database
+   * - E2
+     - high
+     - One gate drove the 16 count registers against the fanout limit of 8, and the plan checked no
+       room on the other clock, reset and scan-enable nets that it loads.
+     - Two gate copies with one enable, 8 registers each; every such net is chosen among nets with
+       fewer than 8 loads, and a net of 1.0 loaded past 8 by the copied cones gets a new buffer for
+       the new loads.
+     - sign-off electrical; ECO check (``flow/eco_check.tcl``) on the extracted ECO result
+   * - E3
+     - medium
+     - A configuration reset during a ``LOST_FIRINGS`` or ``STATUS`` write had no stated outcome, and
+       the note did not say that a configuration reset alone keeps the count.
+     - Two rows in :doc:`interface`: the write is abandoned, whether the clear takes effect is free
+       and no clear follows; a configuration reset alone keeps the count. The crossing is the one that
+       ``STATUS`` clears use, which holds the issue while either reset is seen.
+     - Not tested: no bench test applies a configuration reset during a clear. reset_cfg covers a
+       table write under the same crossing.
+   * - E4
+     - medium
+     - A read already under way when the core reset arrives could return a count mixed from before
+       and after the reset.
+     - No change. The core reset is synchronized on assertion, so the count changes only at a clock
+       edge and the view holds the count or 0. The outcome at that edge is the one that ``STATUS``,
+       ``FIRING`` and ``PERIOD`` have in 1.0.
+     - overflow run, part lost_reset (accesses during the reset and in the first cycle after it);
+       the exact edge is not swept
+   * - E5
+     - medium
+     - Removing every 1.0 gate that reaches no register, port or macro would also remove logic that
+       drives only clock-gate enables.
+     - A cell is removed only when none of its outputs has any load; gate, register, macro and port
+       pins all count. Registers, gates and macros are never removed.
+     - sign-off equiv, structure and gatesim on the ECO database
+   * - E6
+     - low
+     - Register next states alone miss a changed gate enable, and new registers have no 1.0 partner.
+     - The changed registers are listed from the RTL patch, the new ones are those that 1.0's netlist
+       lacks, and a gate's enable is copied when all its registers are changed or new.
+     - sign-off equiv against the patched netlist (files.synth)
+   * - E7
+     - low
+     - The plan argued one increment a cycle from "a cut needs a sample without a marker", while the
+       note lets a sample that finds the buffer full end its firing.
+     - The argument now rests on one sample a cycle: a marker without room drops its own firing, so
+       ``overflow_event`` is one bit a cycle.
+     - overflow run, part lost_stall (a cut and five drops in one stall read 6)
+   * - E8
+     - low
+     - Some mentions of ``LOST_FIRINGS`` were not marked as release 1.1, so a test written from the
+       note would fail on 1.0, where 0x01C answers DECERR.
+     - Every mention is marked, and the note states 1.0's answer at 0x01C.
+     - axi (1.0 bench: DECERR at 0x01C; 1.1 bench: DECERR at 0x024, ``LOST_FIRINGS`` read and write)
+   * - E9
+     - low
+     - "Clock tree of 1.0" and "wires of untouched nets" in the plan had no check that could fail.
+     - ``[frozen]`` keeps the clock tree with the new sinks listed. The wires of untouched nets are
+       not kept, because a detailed route of only the ECO's nets did not converge; every net is
+       routed again along its kept global route, and ``nets_rerouted`` is recorded with no bound.
+     - frozen and goals in ``signoff/sabf_eco1.toml``; ``runs/09-eco1-lost-firings.rst``

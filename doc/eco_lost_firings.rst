@@ -108,8 +108,11 @@ How the database is changed
    are taken out only where new cells go.
 5. Timing and electrical repair may add buffers and resize only new cells. Cells of 1.0 are marked
    ``dont_touch``.
-6. Nets with a changed pin lose their wires and are routed again (incremental global route, then
-   detailed route), followed by antenna repair, fill and the GDS.
+6. Nets with a changed pin, and nets of 1.0 whose wires cross a new cell or its pins, are routed
+   again globally (incremental global route). In detail, every signal net is then routed again along
+   the global routes that the database keeps, as the ECO of 1.0 did, followed by antenna repair,
+   fill and the GDS. A detailed route of only those nets did not converge (run record
+   ``runs/09-eco1-lost-firings.rst``).
 
 What the database keeps
 -----------------------
@@ -120,6 +123,6 @@ kept                          how it is shown
 pins, pin order, outline      ``[frozen]`` keep in ``signoff/sabf_eco1.toml``
 place of every 1.0 cell       ``[frozen]`` placement; removed gates and fillers listed under except
 clock tree of 1.0             ``[frozen]`` clock_tree, with the new registers and gate copies listed
-wires of untouched nets       ``[frozen]`` nets_rerouted under a goal, and the nets listed in the
-                              stage's report
+wires of untouched nets       not kept: every net is routed again in detail along its kept global
+                              route; ``[frozen]`` counts nets_rerouted
 ============================  =====================================================================

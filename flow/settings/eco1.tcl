@@ -24,5 +24,3 @@ set eco1_place_rounds 20
 set eco1_fanout_buffer sg13g2_buf_2
 set eco1_padding_sites 1
 set eco1_pin_clearance 0.3          ;# um around a new pin where Metal2 wires of 1.0 are cleared
-set eco1_release_rounds 3            ;# rounds that release held nets in violations
-set eco1_release_iterations 20       ;# detailed-route passes of each such round
