@@ -134,11 +134,24 @@ eco1-four-state: eco1-sources
 eco1-line-memory-accesses: eco1-sources
 	$(PYTHON) scripts/line_memory_accesses.py --design eco/sabf_eco1.json --work $(ECO1_DIR)/line_memory_accesses
 
+# The except list of the ECO's [frozen] table is written from the placed stage's report. The
+# committed copy must be what the stage writes now.
+.PHONY: eco1-frozen eco1-frozen-check
+eco1-frozen: $(ECO1_DIR)/eco1_placed.odb
+	$(PYTHON) flow/eco1_frozen.py $(ECO1_DIR)/reports/eco1_changes.rpt $(ECO1_DIR)/cones/plan.json \
+		signoff/sabf_eco1_frozen.toml
+
+eco1-frozen-check: $(ECO1_DIR)/eco1_placed.odb
+	$(PYTHON) flow/eco1_frozen.py $(ECO1_DIR)/reports/eco1_changes.rpt $(ECO1_DIR)/cones/plan.json \
+		$(ECO1_DIR)/frozen.toml
+	cmp $(ECO1_DIR)/frozen.toml signoff/sabf_eco1_frozen.toml
+
 # SIGN-OFF OF THE ECO
 # The ECO is built on release 1.0's final database, signed off with its own configuration, and the
 # own checks run on its database. Every step runs, and the target fails if any of them failed.
 eco1-signoff: eco1
 	status=0; \
+	$(MAKE) --no-print-directory eco1-frozen-check || status=1; \
 	$(SIGNOFF) run signoff/sabf_eco1.toml -j $(SIGNOFF_CORES) --record --out build/signoff/sabf_eco1 || status=1; \
 	$(MAKE) --no-print-directory eco1-four-state || status=1; \
 	$(MAKE) --no-print-directory eco1-line-memory-accesses || status=1; \
@@ -147,3 +160,15 @@ eco1-signoff: eco1
 	$(MAKE) --no-print-directory clock-gating GATING_DB=$(ECO1_DIR)/final/sabf.odb || status=1; \
 	PLACED_DB=$(ECO1_DIR)/final/sabf.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# The same views as for 1.0, written from the ECO's final database into their own folder.
+ECO1_VIEWS = VIEWS_DIR=$(ECO1_DIR)/views VIEWS_DB=$(ECO1_DIR)/final/sabf.odb VIEWS_GDS=$(ECO1_DIR)/final/sabf.gds \
+	VIEWS_NETLIST=$(ECO1_DIR)/final/sabf.v VIEWS_SPEF=$(ECO1_DIR)/final/sabf_%.spef
+
+.PHONY: eco1-views eco1-views-readback
+eco1-views: $(ECO1_DIR)/final/sabf.gds
+	$(MAKE) --no-print-directory views $(ECO1_VIEWS)
+
+eco1-views-readback: eco1-views
+	$(MAKE) --no-print-directory views-readback $(ECO1_VIEWS) READBACK_DIR=$(ECO1_DIR)/views_readback

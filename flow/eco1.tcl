@@ -80,7 +80,7 @@ proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block [db_name [$inst getName]]_$pin]
+        set net [odb::dbNet_create $::block [$inst getName]_$pin]
         $iterm connect $net
     }
     return $net
@@ -96,13 +96,16 @@ proc reconnect {inst pin net} {
 # NEW REGISTERS AND GATES
 set scan_master [$db findMaster $eco1_scan_register]
 set gate_master [$db findMaster $eco1_gate_cell]
+set clock_buffer_master [$db findMaster $eco1_clock_buffer]
 set new_insts [dict create]
 foreach entry [dict get $plan new_registers] {
     set name [dict get $entry register]
     set inst [odb::dbInst_create $block $scan_master [db_name $name]]
     dict set new_insts $name $inst
 }
-# A gate clocks at most max_fanout registers, so a larger group is split into copies.
+# A gate clocks at most max_fanout registers, so a larger group is split into copies. Each copy
+# drives its registers through a clock buffer: the gate cell alone gave 357 ps of clock slew at
+# the typical corner on 8 registers (eco1-i), against a limit of 150 ps.
 set gate_copies [dict create]
 foreach entry [dict get $plan new_gates] {
     set gate [dict get $entry gate]
@@ -115,9 +118,11 @@ foreach entry [dict get $plan new_gates] {
     set count [expr {([llength $members] + $max_fanout - 1) / $max_fanout}]
     for {set copy 0} {$copy < $count} {incr copy} {
         set inst [odb::dbInst_create $block $gate_master ${eco1_cell_prefix}gate[string trim $gate _]_$copy]
+        set buffer [odb::dbInst_create $block $clock_buffer_master \
+            ${eco1_cell_prefix}clockbuf[string trim $gate _]_$copy]
         set share [lrange $members [expr {$copy * [llength $members] / $count}] \
             [expr {($copy + 1) * [llength $members] / $count - 1}]]
-        dict lappend gate_copies $gate [list $inst $share]
+        dict lappend gate_copies $gate [list $inst $share $buffer]
     }
 }
 
@@ -290,7 +295,7 @@ puts "eco1: [llength $removed] cells of 1.0 removed, $dead_nets nets left empty"
 set new_cells [concat [dict values $new_insts] $cone_insts $ties]
 foreach copies [dict values $gate_copies] {
     foreach copy $copies {
-        lappend new_cells [lindex $copy 0]
+        lappend new_cells [lindex $copy 0] [lindex $copy 2]
     }
 }
 set is_new [dict create]
@@ -457,12 +462,16 @@ foreach entry [dict get $plan new_gates] {
         }
     }
     foreach copy [dict get $gate_copies $gate] {
-        lassign $copy inst members
+        lassign $copy inst members buffer
         set gclk [odb::dbNet_create $block [$inst getName]_gclk]
         [$inst findITerm GCLK] connect $gclk
+        [$buffer findITerm A] connect $gclk
+        set leaf [odb::dbNet_create $block [$buffer getName]_leaf]
+        [$buffer findITerm X] connect $leaf
         foreach member $members {
-            [[dict get $new_insts $member] findITerm CLK] connect $gclk
+            [[dict get $new_insts $member] findITerm CLK] connect $leaf
         }
+        lappend clock_report "[$buffer getName] A [$gclk getName]"
         set net [nearest_net $inst $nets "ungated clock"]
         [$inst findITerm CLK] connect $net
         [$inst findITerm SCE] connect [nearest_net $inst $scan_enable_nets "scan enable"]
@@ -725,114 +734,6 @@ proc antenna_repair {} {
 }
 antenna_repair
 
-# CLEARANCE
-# The new cells stand where 1.0 had fill, under wires of 1.0. A net whose Metal1 wire or Via1
-# crosses a new cell, or whose Metal2 wire crosses a new cell's pin, is routed again too: otherwise
-# the router finds no access point on that pin (DRT-1231, on core_lost[9]/SCD in eco1-c). Nets so cleared keep their global routes.
-proc wire_boxes {wire} {
-    set boxes {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer ""
-    set last {}
-    while 1 {
-        set code [$decoder next]
-        if {$code == 12} {
-            break
-        }
-        switch $code {
-            0 - 1 - 2 - 3 {
-                set here [$decoder getLayer]
-                if {$here ne "NULL"} {
-                    set layer [$here getName]
-                }
-                set last {}
-            }
-            4 - 5 {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {$last ne {}} {
-                    lappend boxes [list $layer {*}$last {*}$point]
-                }
-                set last $point
-            }
-            6 - 7 {
-                if {$last ne {}} {
-                    lappend boxes [list via_$layer {*}$last {*}$last]
-                }
-                set here [$decoder getLayer]
-                if {$here ne "NULL"} {
-                    set layer [$here getName]
-                }
-            }
-        }
-    }
-    return $boxes
-}
-set bucket [expr {10 * $dbu}]
-set margin [expr {round($eco1_pin_clearance * $dbu)}]
-set cell_boxes [dict create]
-set pin_boxes [dict create]
-proc add_box {store box} {
-    upvar $store boxes
-    lassign $box x1 y1 x2 y2
-    for {set bx [expr {$x1 / $::bucket}]} {$bx <= $x2 / $::bucket} {incr bx} {
-        for {set by [expr {$y1 / $::bucket}]} {$by <= $y2 / $::bucket} {incr by} {
-            dict lappend boxes $bx,$by $box
-        }
-    }
-}
-proc hits {store box} {
-    upvar $store boxes
-    lassign $box x1 y1 x2 y2
-    for {set bx [expr {$x1 / $::bucket}]} {$bx <= $x2 / $::bucket} {incr bx} {
-        for {set by [expr {$y1 / $::bucket}]} {$by <= $y2 / $::bucket} {incr by} {
-            if {![dict exists $boxes $bx,$by]} {
-                continue
-            }
-            foreach other [dict get $boxes $bx,$by] {
-                lassign $other u1 v1 u2 v2
-                if {$x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_master [$inst getName]] || [[$inst getMaster] getName] in $physical_cells} {
-        continue
-    }
-    set box [$inst getBBox]
-    add_box cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    foreach pin [$inst getITerms] {
-        if {[$pin getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL"} {
-            continue
-        }
-        set box [$pin getBBox]
-        add_box pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-}
-set cleared {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-    foreach box [wire_boxes $wire] {
-        set layer [lindex $box 0]
-        lassign [lrange $box 1 4] x1 y1 x2 y2
-        set box [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
-        if {($layer in {Metal1 via_Metal1} && [hits cell_boxes $box])
-            || ($layer in {Metal2 via_Metal2} && [hits pin_boxes $box])} {
-            odb::dbWire_destroy $wire
-            lappend cleared [$net getName]
-            break
-        }
-    }
-}
-puts "eco1: [llength $cleared] nets of 1.0 cleared from the new cells"
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -852,7 +753,5 @@ puts $report "scan"
 puts $report [join $scan_report "\n"]
 puts $report "nets routed again: [llength $rerouted]"
 puts $report [join $rerouted "\n"]
-puts $report "nets of 1.0 routed again to clear the new cells: [llength $cleared]"
-puts $report [join $cleared "\n"]
 close $report
 save_stage eco1_placed

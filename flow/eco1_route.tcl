@@ -40,19 +40,6 @@ while {[check_antennas -report_file $build_dir/reports/eco1_antennas.rpt] && $ro
     incr round
 }
 
-# NET NAMES
-# The placed stage names a new register's output net after the register with its brackets escaped
-# twice, which the parasitics reader cannot parse (STA-1670 in eco1-i). Such a net takes the name
-# with the brackets escaped once.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[string first "\\\\" $name] >= 0} {
-        $net rename [string map [list "\\\\" "\\"] $name]
-        incr renamed
-    }
-}
-puts "eco1 route: $renamed nets renamed"
 
 # CHECKS
 if {![design_is_routed]} {

@@ -23,4 +23,4 @@ set eco1_attract_pins 12             ;# larger nets do not pull new cells toward
 set eco1_place_rounds 20
 set eco1_fanout_buffer sg13g2_buf_2
 set eco1_padding_sites 1
-set eco1_pin_clearance 0.3          ;# um around a new pin where Metal2 wires of 1.0 are cleared
+set eco1_clock_buffer sg13g2_buf_4      ;# below each new gate copy
