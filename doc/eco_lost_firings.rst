@@ -76,7 +76,8 @@ a square of registers. The ECO follows the patched netlist's gating:
   nets of that gate's existing copies, on nets that have room under the fanout limit of 8.
 - ``core_lost`` has an enable of its own (a clear, or a loss below saturation). It gets the new
   ``sg13g2_slgcp_1`` of the patched netlist, in two copies with one enable, each clocking 8 of the 16
-  registers, so that no gate output exceeds the fanout limit of 8. A copy takes its clock from a
+  registers through a new ``sg13g2_buf_4``, so that no gate output exceeds the fanout limit of 8 and
+  the clock pins keep their slew limit (the gate cell alone gave 357 ps at typical). A copy takes its clock from a
   ``clk`` net with room whose driver traces back to ``clk`` through buffers only, never through a clock
   gate of 1.0. Behind a gate of 1.0 the counter would stop whenever that gate's enable is low, for
   instance during a ``line_tready`` stall, and miss losses and clears. The script stops if no such net
@@ -85,7 +86,8 @@ a square of registers. The ECO follows the patched netlist's gating:
 
 Every clock, reset and scan-enable net that the ECO loads is chosen among the nets with fewer than
 8 loads. A net of 1.0 that the copied cones load beyond 8 gets a new buffer that drives only the new
-loads. No clock buffer of 1.0 is moved, resized or added.
+loads. No clock buffer of 1.0 is moved or resized, and no clock buffer is added but the two below the
+new gate copies.
 
 How the database is changed
 ---------------------------
@@ -108,10 +110,9 @@ How the database is changed
    are taken out only where new cells go.
 5. Timing and electrical repair may add buffers and resize only new cells. Cells of 1.0 are marked
    ``dont_touch``.
-6. Nets with a changed pin, and nets of 1.0 whose wires cross a new cell or its pins, are routed
-   again globally (incremental global route). In detail, every signal net is then routed again along
-   the global routes that the database keeps, as the ECO of 1.0 did, followed by antenna repair,
-   fill and the GDS. A detailed route of only those nets did not converge (run record
+6. Nets with a changed pin are routed again globally (incremental global route). In detail, every
+   signal net is then routed again along the global routes that the database keeps, 1.0's for the
+   nets that the ECO left, as the ECO of 1.0 did, followed by antenna repair, fill and the GDS. A detailed route of only those nets did not converge (run record
    ``runs/09-eco1-lost-firings.rst``).
 
 What the database keeps
@@ -122,7 +123,8 @@ kept                          how it is shown
 ============================  =====================================================================
 pins, pin order, outline      ``[frozen]`` keep in ``signoff/sabf_eco1.toml``
 place of every 1.0 cell       ``[frozen]`` placement; removed gates and fillers listed under except
-clock tree of 1.0             ``[frozen]`` clock_tree, with the new registers and gate copies listed
+clock tree of 1.0             ``[frozen]`` clock_tree, with the new registers, gate copies and their
+                              buffers listed
 wires of untouched nets       not kept: every net is routed again in detail along its kept global
                               route; ``[frozen]`` counts nets_rerouted
 ============================  =====================================================================

@@ -248,3 +248,30 @@ loads. Each port budget names the register clock pin nearest the mean clock arri
 back on the final database of run route-6, they gave the same worst setup slack, total negative
 slack and worst hold slack as the commented sources in ``flow/constraints/``, where the reasons for
 each exception are given.
+
+Release 1.1
+-----------
+
+Release 1.1 (ECO 1, ``LOST_FIRINGS``) keeps the pins, their order, the outline and the place of
+every cell of release 1.0, so the chip's floorplan keeps 1.0's LEF. The views were written by
+``make eco1-views`` from run eco1-j's final database and read back by ``make eco1-views-readback``:
+550 port checks at the slow and the fast corner, no difference, and equal insertion delays.
+
+=====================  ==========================================================================
+view                   change from release 1.0
+=====================  ==========================================================================
+LEF                    none, byte for byte
+Liberty                arc values move by a few ps (``axi_rdata`` and others), because the ECO
+                       routes every net again; the port budgets hold at both corners
+netlist, SPEF, GDS     new: 470 cells added and 594 removed, every net routed again
+SDC                    the same budgets; the register named as each port budget's
+                       ``-reference_pin`` is another one of the same group
+=====================  ==========================================================================
+
+The register port answers 0x01C, which answered DECERR in 1.0. The scan chains of run eco1-j are
+longer by the 33 new registers: chain 2 (``clk``) holds 846 registers and chain 7 (``cfg_clk``) 202,
+and the shift simulation passes through all 6,024. The read-back gives insertion delays of 2.241 to
+3.474 ns (slow) and 0.947 to 1.409 ns (fast) for ``clk``, and 2.364 to 2.579 ns and 0.956 to 1.035 ns
+for ``cfg_clk``. The late end of ``clk`` is the 16 new count registers, whose gate copies drive them
+through buffers that eco1-j placed 300 um away; 1.0's ``clk`` spans 2.227 to 2.483 ns at slow.
+Release 1.1 is not signed off yet (see the README), so these views are for trial integration only.

@@ -369,6 +369,45 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# GATE COPIES BY PLACE
+# The registers of a new gate are shared among its copies by place, and each copy and its clock
+# buffer stand at the middle of their registers. Placed by their nets, the buffers had none yet and
+# went to the middle of the core, 300 um from their registers, and the register pins read 178.63 ps
+# of clock slew at typical (eco1-j).
+dict for {gate copies} $gate_copies {
+    set keyed {}
+    foreach copy $copies {
+        foreach member [lindex $copy 1] {
+            lassign [center [dict get $new_insts $member]] x y
+            lappend keyed [list $x $y $member]
+        }
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set count [llength $copies]
+    set shared {}
+    for {set index 0} {$index < $count} {incr index} {
+        set share [lrange $keyed [expr {$index * [llength $keyed] / $count}] \
+            [expr {($index + 1) * [llength $keyed] / $count - 1}]]
+        set sum_x 0
+        set sum_y 0
+        set names {}
+        foreach entry $share {
+            lassign $entry x y name
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend names $name
+        }
+        lassign [lindex $copies $index] inst members buffer
+        foreach cell [list $inst $buffer] {
+            set master [$cell getMaster]
+            $cell setLocation [expr {round($sum_x / [llength $share] - [$master getWidth] / 2)}] \
+                [expr {round($sum_y / [llength $share] - [$master getHeight] / 2)}]
+        }
+        lappend shared [list $inst $names $buffer]
+    }
+    dict set gate_copies $gate $shared
+}
+
 # CLOCKS, RESETS AND SCAN ENABLES
 # Each pin goes on the net of its kind, among those of the registers named in the plan, whose
 # driver is nearest and which has room under the fanout limit.

@@ -320,3 +320,53 @@ stage.
      - 0 (router), kit deck clean
      - 1,404,529
      - 08-clean-rebuild-and-release.rst
+   * - eco1-d
+     - 6
+     - ECO 1: cones, placement, clearance; detailed route of the ECO's nets with 1.0's wires kept, stopped
+     -
+     -
+     -
+     -
+     - 16,986 (router, 3rd pass)
+     -
+     - 09-eco1-lost-firings.rst
+   * - eco1-f
+     - 6
+     - ECO 1: detailed route of the ECO's nets around held special wires, stopped
+     -
+     -
+     -
+     -
+     - 181 to 185 (router, 14 to 20 passes)
+     -
+     - 09-eco1-lost-firings.rst
+   * - eco1-i
+     - 6
+     - ECO 1: every net routed again along kept global routes; ECO check, GDS; whole sign-off run
+     - +0.224 (ECO check)
+     - 0.00
+     - +0.049 (ECO check)
+     - 0
+     - 0 (router)
+     - 1,406,162 (design area)
+     - 09-eco1-lost-firings.rst
+   * - eco1-j
+     - 6
+     - ECO 1 with a clock buffer below each new gate copy; ECO check, GDS; whole sign-off run
+     - +0.230 (ECO check)
+     - 0.00
+     - +0.049 (ECO check)
+     - 0
+     - 0 (router)
+     - 1,406,207 (design area)
+     - 09-eco1-lost-firings.rst
+   * - eco1-k
+     - 6
+     - ECO 1 with gate copies and buffers among their registers; placed stage only
+     -
+     -
+     -
+     -
+     -
+     -
+     - 09-eco1-lost-firings.rst

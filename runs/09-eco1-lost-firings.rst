@@ -1,0 +1,170 @@
+ECO 1: lost-firing count on release 1.0
+=======================================
+
+ECO 1 adds ``LOST_FIRINGS`` (0x01C) to release 1.0's final database (run 10b,
+``build/flow/final/sabf.odb``) as ``doc/eco_lost_firings.rst`` plans it. The runs below were made in
+one checkout on 8 threads, from the RTL patch of ``b30c4e4``. Run eco1-j, the layout of record, used
+the stage scripts of ``8135bda``.
+
+The patch
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - RTL patch (``eco/lost_firings_rtl.patch``)
+     - 4 files, 44 lines added, 9 removed
+   * - model and bench patches
+     - 187 and 568 lines added; the bench's five new tests run inside its ``overflow`` run, since the
+       sign-off bench takes twelve runs at most and 1.0's bench has twelve
+   * - registers of 1.0 changed
+     - 49 (register port state, responses, ``axi_rdata``, ``core_error``, ``request_toggle``,
+       ``clear_mask[3:0]``)
+   * - new registers
+     - 33 (``core_lost[15:0]``, ``lost_view[15:0]``, ``clear_mask[4]``)
+   * - new clock gates
+     - 1 in the patched netlist, 2 copies in the layout, each with a clock buffer from eco1-j on
+   * - clock gates of 1.0 with a new enable
+     - 3 copies (``axi_rdata`` and ``clear_mask`` groups)
+   * - cone cells copied
+     - 400 (synthesis buffers left out)
+
+The patched RTL's synthesis (``make eco1-synth``, 40 s) has 33 more registers and one more clock
+gate than 1.0's, and every register of 1.0 keeps its name. Sign-off's equivalence check of the ECO
+database against it passed (6 of 6 items), so the list of changed registers was whole.
+
+What the runs found
+-------------------
+
+eco1-a
+    The first complete stage stopped in the detailed route::
+
+        [ERROR DRT-1231] Pin u_register_port.period_view\[14\]$_DFFE_PN0P_/SCD does not have access point
+        [ERROR DRT-1231] Pin u_sequencer.core_lost\[9\]$_DFFE_PN0P_/SCD does not have access point
+
+    The first is a register of 1.0 whose scan input now comes from the new chain segment, with a
+    new register abutting it. New cells now keep one free site on each side while they are legalized.
+
+eco1-b
+    Antenna diodes went into those free sites and ``check_placement`` failed on the padding
+    (DPL-0033, 3 cells). The padding is now dropped once the new cells are legal.
+
+eco1-c
+    ``core_lost[9]/SCD`` still had no access point. The register stands where 1.0 had fill, and two
+    Metal2 wires of 1.0 (``net5538`` at x = 856.80 um, ``net16960`` at x = 857.28 um) run over its
+    pin. Nets whose Metal1 wire or Via1 crosses a new cell, or whose Metal2 wire crosses a new pin
+    (with 0.3 um around it), are now routed again too: 1,076 nets besides the 1,093 whose pins changed.
+
+eco1-d
+    Pin access passed, but the detailed route read 1.0's wires back with faults that the layout does
+    not have, mostly spacing on clock nets with their wider rule, and did not converge::
+
+        [INFO DRT-0199]   Number of violations = 20404.
+        [INFO DRT-0199]   Number of violations = 17011.
+        [INFO DRT-0199]   Number of violations = 16986.
+
+    A one-pass route of the same database gave 7,151 spacing, 5,870 short, 1,776 area and 1,672
+    off-grid markers, most of them between nets that the ECO does not touch. The run was stopped.
+
+eco1-e to eco1-h
+    The untouched nets were held as special nets with their wires drawn as special shapes, so
+    that only the ECO's 1,166 nets would be routed. The route went from 4,203 violations to 181 to 185
+    after 14 to 20 passes and stayed there, every remaining marker against a held net (122 held and
+    108 routed nets). Releasing those nets was tried, but the router crashed while it wrote pin
+    access points with special nets present (signal 11 in ``dbITerm::setAccessPoint``), and with
+    the held nets cut from their pins it stopped with DRT-0053. These scripts were not kept.
+
+eco1-i
+    As in the ECO of 1.0, every signal net loses its wires and is routed again along the global
+    route that the database keeps: 1.0's for the nets that the ECO left, the incremental one for the
+    rest. The router went from 13,179 violations to 0, one antenna round followed (18 nets, then 0),
+    and the ECO check read setup +0.224 ns and hold +0.049 ns with no pin over a limit. The first
+    extraction stopped on the new registers' output nets, whose names had their brackets escaped
+    twice (``STA-1670``, syntax error in the SPEF); they were renamed. The whole sign-off run
+    (signoff-eco1-i) passed every check but one::
+
+        FAIL  clocks       14 of 16 items passed, 656 s
+                fail slew/func/typ_1p20V_25C: 357.26 ps (at most 150), u_sequencer.core_lost[13]$_DFFE_PN0P_/CLK; 20 of 6024 pins over
+
+    The two new gate copies (``sg13g2_slgcp_1``, the kit's only clock gate) drove their 8 registers
+    directly. 1.0's gates drive their registers through the clock tree's buffers.
+
+eco1-j
+    Each gate copy now drives its registers through a new ``sg13g2_buf_4``. The output nets are named
+    with their brackets escaped once in the placed stage, and the clearance of eco1-c was taken out,
+    since every net is routed again in detail anyway; the nets that the ECO left keep 1.0's global
+    routes. The placed stage took 150 s and the routed stage 2,079 s (13,154 violations to 0, one
+    antenna round). The ECO check read setup +0.230 ns and hold +0.049 ns, with no pin over a limit.
+    The whole sign-off run (signoff-eco1-j) again failed only the clock pin slew, now 178.63 ps on the
+    16 ``core_lost`` registers (16 of 6,024 pins)::
+
+        FAIL  clocks       14 of 16 items passed, 497 s
+                fail slew/func/typ_1p20V_25C: 178.63 ps (at most 150), u_sequencer.core_lost[13]$_DFFE_PN0P_/CLK; 16 of 6024 pins over
+
+    The two buffers stood at (1,074, 722) and (1,057, 718) um, their registers at x = 609 to 922 um.
+    When the new cells were first placed, the buffers had no net yet, so they went to the middle of
+    the core. The registers of each gate copy were also split by bit, not by place. The read-back
+    of the views shows the same fault as clock latency: ``clk`` reaches up to 3.474 ns at slow,
+    against 2.483 ns in 1.0.
+
+eco1-k
+    Each gate copy now takes the registers of one half of the group by place, and the copy and its
+    buffer are placed at the middle of them before they are legalized. The placed stage put the
+    buffers at (715, 786) and (878, 752) um, and the register pins read 62 ps at the slow corner with
+    placement estimates. eco1-k was not routed or signed off in this session.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 10b)
+     - eco1-j
+   * - setup, slow (ECO check)
+     - +0.198 ns
+     - +0.230 ns
+   * - hold, fast (ECO check)
+     - +0.057 ns
+     - +0.049 ns
+   * - slew, capacitance, fanout
+     - 0 pins over
+     - 0 pins over (ECO check, sign-off electrical)
+   * - clock pin slew, typical
+     - 90.8 ps
+     - 178.63 ps (16 pins over 150 ps)
+   * - cells added, removed, resized, moved
+     -
+     - 470, 594, 0, 0 (sign-off frozen)
+   * - nets whose wires changed
+     -
+     - NETS_J (sign-off frozen)
+   * - registers, behind clock gates
+     - 5,991, 98.6%
+     - 6,024, 98.7%
+   * - idle over full standard-cell power
+     - 10.4%
+     - 9.7% (4.462 of 45.976 mW)
+   * - scan chains
+     - 0 to 6: 829 or 830, 7: 186
+     - 2: 846, 7: 202, the rest as in 1.0
+   * - sign-off
+     - SIGNOFF PASS (release run)
+     - SIGNOFF_J
+
+The ``axi_rdata`` outputs meet their 8.3 ns budget in both releases: sign-off's slack and port
+budgets (``sdc``, ``constrained``) passed in signoff-eco1-j at both corners in both modes, and the
+views' read-back of the output ports shows no difference between the block and its Liberty.
+Setup and hold per mode and corner were not tabulated for eco1-j in this session.
+
+What was not done
+-----------------
+
+- The wires of untouched nets are not kept: every net is routed again (eco1-i), so ``nets_rerouted``
+  counts every signal net, and no goal bounds it.
+- The clearance of eco1-c was taken out of the placed stage in eco1-j, since every net is routed again.
+- The special-wire route scripts of eco1-e to eco1-h were not kept.
+- eco1-k, the release run and ``make signoff`` from a clean checkout with the ECO were not run.
