@@ -83,7 +83,7 @@ eco1-i
     and the ECO check read setup +0.224 ns and hold +0.049 ns with no pin over a limit. The first
     extraction stopped on the new registers' output nets, whose names had their brackets escaped
     twice (``STA-1670``, syntax error in the SPEF); they were renamed. The whole sign-off run
-    (signoff-eco1-i) passed every check but one::
+    (signoff-eco1-i) passed every check that finished but one; it was stopped before ``faults`` and ``record`` ended::
 
         FAIL  clocks       14 of 16 items passed, 656 s
                 fail slew/func/typ_1p20V_25C: 357.26 ps (at most 150), u_sequencer.core_lost[13]$_DFFE_PN0P_/CLK; 20 of 6024 pins over
@@ -97,8 +97,10 @@ eco1-j
     since every net is routed again in detail anyway; the nets that the ECO left keep 1.0's global
     routes. The placed stage took 150 s and the routed stage 2,079 s (13,154 violations to 0, one
     antenna round). The ECO check read setup +0.230 ns and hold +0.049 ns, with no pin over a limit.
-    The whole sign-off run (signoff-eco1-j) again failed only the clock pin slew, now 178.63 ps on the
-    16 ``core_lost`` registers (16 of 6,024 pins)::
+    The whole sign-off run (signoff-eco1-j, ``--record``) passed 29 checks, DRC with the kit's extra
+    rules (3,239 s) and LVS among them, and failed only the clock pin slew, now 178.63 ps on the 16
+    ``core_lost`` registers (16 of 6,024 pins). Its ``faults`` and ``record`` checks had not finished
+    when this record was written::
 
         FAIL  clocks       14 of 16 items passed, 497 s
                 fail slew/func/typ_1p20V_25C: 178.63 ps (at most 150), u_sequencer.core_lost[13]$_DFFE_PN0P_/CLK; 16 of 6024 pins over
@@ -141,7 +143,8 @@ Result
      - 470, 594, 0, 0 (sign-off frozen)
    * - nets whose wires changed
      -
-     - NETS_J (sign-off frozen)
+     - not read: the run had not written its figures when this was written (17,035 in a frozen-only
+       run on eco1-i)
    * - registers, behind clock gates
      - 5,991, 98.6%
      - 6,024, 98.7%
@@ -153,7 +156,7 @@ Result
      - 2: 846, 7: 202, the rest as in 1.0
    * - sign-off
      - SIGNOFF PASS (release run)
-     - SIGNOFF_J
+     - 29 checks passed, ``clocks`` failed (clock pin slew), ``faults`` and ``record`` unfinished
 
 The ``axi_rdata`` outputs meet their 8.3 ns budget in both releases: sign-off's slack and port
 budgets (``sdc``, ``constrained``) passed in signoff-eco1-j at both corners in both modes, and the

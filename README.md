@@ -16,8 +16,9 @@ limit, and DRC, LVS, IR and every project check pass.
 
 Release 1.1 adds the lost-firing count `LOST_FIRINGS` as ECO 1 on release 1.0's final database
 (`doc/eco_lost_firings.rst`). It is **not signed off yet**: the whole sign-off run of its configuration
-`signoff/sabf_eco1.toml` on run eco1-j passed every check but one, the clock pin slew at typical on
-the 16 new count registers (178.63 ps against 150 ps), which stands in `signoff/pending`. The fix is
+`signoff/sabf_eco1.toml` on run eco1-j passed 29 checks and failed one, the clock pin slew at typical
+on the 16 new count registers (178.63 ps against 150 ps), which stands in `signoff/pending`; its
+`faults` and `record` checks had not finished when this was written. The fix is
 in the stage script and has been placed (eco1-k), not yet routed or signed off (Release 1.1, below).
 
 ## RTL freeze
@@ -82,7 +83,7 @@ the 50th, #103, is caught by an own check, see below), coverage of 100% in CI, c
 `func` and `shift`, scan, clock trees, routing, antennas, setup, hold, clock pin slew and the
 electrical limits at every corner, the GDS, the hand-off views and their read-back
 (`make views views-readback`), the gating and idle-power report (`doc/power.rst`) and the
-integration notes (`doc/integration.rst`). `signoff/pending` is empty.
+integration notes (`doc/integration.rst`). `signoff/pending` holds no row for `sabf` (release 1.0).
 
 Open for release 1.0: nothing. `make signoff` from a clean checkout with an empty `build/` (run 10c,
 before ECO 1 was added to it) printed `SIGNOFF PASS sabf: 29 passed` and every own check passed.
@@ -137,7 +138,7 @@ Known weaknesses, none of them a sign-off item:
 | sources | patches in `eco/` (RTL, model, bench) applied by `make eco1-sources` to `build/eco1/src`; release 1.0's sources unchanged |
 | ECO | `flow/eco1.tcl` (cones, dead gates, scan, clocks, placement, repair, incremental global route) and `flow/eco1_route.tcl` (detailed route, antennas) on release 1.0's final database: 594 cells of 1.0 removed, 437 cells added before repair, 470 after, 0 moved or resized |
 | layout of record | eco1-j, stage scripts of `8135bda`: ECO check setup +0.230 ns, hold +0.049 ns, no pin over a limit |
-| sign-off | signoff-eco1-j (`signoff run signoff/sabf_eco1.toml --record`): SIGNOFF_J_VERDICT |
+| sign-off | signoff-eco1-j (`signoff run signoff/sabf_eco1.toml --record`): 29 checks passed (DRC with the kit's extra rules, LVS, equiv, frozen, slack, electrical, gatesim, mutants and the rest), `clocks` failed on the clock pin slew at typical, and `faults` and `record` had not finished when this was written, so the run has no verdict here |
 | own checks on eco1-j | four-state, line-memory accesses (17,408 reads and writes), scan shift (6,024 registers in 8 chains), idle power 9.7%, clock gating 98.7%, floorplan: all pass |
 | views | `make eco1-views eco1-views-readback` on eco1-j: 550 port checks at each corner, no difference; the LEF is byte for byte release 1.0's (`doc/integration.rst`) |
 | record | `runs/09-eco1-lost-firings.rst` |
@@ -169,7 +170,7 @@ lock,design,bench,coverage,mutants`, takes the
 flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database and
 checks the floorplan and scan targets. It took 16 minutes (985 s) on a clean checkout of `48c926e` with an empty HOME,
-and 1,151 s at the last landing. The ECO's `--only lock,design,bench` on the patched copy (about 2 minutes of
+and 19 minutes (1,143 s) on a clean checkout of `9e9971d` with an empty HOME and a sign-off run beside it. The ECO's `--only lock,design,bench` on the patched copy (about 2 minutes of
 bench alone, 120 s in signoff-eco1-j) is not in CI, because CI would then pass the 20-minute aim.
 
 `make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid,
