@@ -11,21 +11,36 @@ proc antenna_repair {} {
     global_connect
 }
 
-# DETAILED ROUTE OF EVERY NET
-# Every signal net is routed again in detail along the global route that the database keeps: 1.0's
-# for the nets that the ECO left, the incremental one for the rest. Routing only the ECO's nets did
-# not converge. With the wires of 1.0 kept, the router read them back with 20,404 violations and had
-# 16,986 after three passes (eco1-d). With them held as special wires, 181 to 185 violations against
-# held nets remained after 14 to 20 passes (eco1-f, eco1-g), and the router then crashed while it
-# wrote pin access points (eco1-g) or stopped with DRT-0053 (eco1-h).
-set rerouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# DETAILED ROUTE OF THE ECO'S NETS
+# The placed stage lists the nets whose pins changed. Their global route is in the database, and
+# antenna repair in that stage drew it as wires (on the global cells' centres), which are removed
+# here. Every other net keeps 1.0's wires, and the router starts from them: it routes the listed
+# nets and rips up and routes again only those neighbours that it must, to clear a violation.
+# In eco1-d the wires drawn from the global route were left in place, and the router read them
+# back with 20,404 violations that did not converge.
+set file [open $build_dir/reports/eco1_changes.rpt]
+set lines [split [read $file] "\n"]
+close $file
+set first [lsearch -glob $lines "nets routed again:*"]
+if {$first < 0} {
+    utl::error FLW 109 "no list of nets routed again in $build_dir/reports/eco1_changes.rpt"
+}
+set listed [lsearch -all -inline -not -exact [lrange $lines [expr {$first + 1}] end] ""]
+if {[llength $listed] != [lindex [split [lindex $lines $first] ":"] 1]} {
+    utl::error FLW 110 "the list of nets routed again is not complete"
+}
+set destroyed 0
+foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 111 "$name is listed to be routed again but is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        incr destroyed
     }
 }
-puts "eco1 route: wires of $rerouted nets of 1.0 removed, every signal net routed again"
+puts "eco1 route: [llength $listed] nets whose pins changed routed again ($destroyed had global-route wires)"
 set route_arguments [list -output_drc $build_dir/reports/eco1_drc.rpt -or_seed $route_seed \
     -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_arguments
@@ -40,11 +55,109 @@ while {[check_antennas -report_file $build_dir/reports/eco1_antennas.rpt] && $ro
     incr round
 }
 
-
 # CHECKS
 if {![design_is_routed]} {
     utl::error FLW 107 "unrouted nets remain after the ECO"
 }
 check_supplies
 report_design_area
+
+# WIRES OF 1.0
+# Each net of 1.0 is compared with its wires in 1.0's final database, path by path. A mark of the
+# clock nets' spacing rule (the router writes it again on nets it only reads; the rule's widths are
+# the layers' own) is not counted as a change, and any other difference is, a new order included.
+# The report
+# lists the nets of 1.0 whose wires changed although their pins did not, with the distance from
+# their wires' bounding box to the nearest new cell.
+proc wire_signature {wire} {
+    set ::wire_box {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set signature {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_RULE} {
+            continue
+        }
+        lappend signature $op
+        switch $op \
+            $::odb::dbWireDecoder_PATH {lappend signature [[$decoder getLayer] getName] [$decoder getWireType]} \
+            $::odb::dbWireDecoder_POINT {lappend signature [$decoder getPoint]; box_add {*}[$decoder getPoint]} \
+            $::odb::dbWireDecoder_POINT_EXT {lappend signature [$decoder getPoint_ext]; box_add {*}[lrange [$decoder getPoint_ext] 0 1]} \
+            $::odb::dbWireDecoder_TECH_VIA {lappend signature [[$decoder getTechVia] getName]} \
+            $::odb::dbWireDecoder_VIA {lappend signature [[$decoder getVia] getName]} \
+            $::odb::dbWireDecoder_JUNCTION {lappend signature [$decoder getJunctionValue]}
+    }
+    return $signature
+}
+# The bounding box of a wire's path points.
+proc box_add {x y} {
+    if {$::wire_box eq {}} {
+        set ::wire_box [list $x $y $x $y]
+    } else {
+        lassign $::wire_box x0 y0 x1 y1
+        set ::wire_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db build/flow/final/sabf.odb
+set start_block [[$start_db getChip] getBlock]
+set new_boxes {}
+foreach inst [$block getInsts] {
+    if {[$start_block findInst [$inst getName]] eq "NULL" && ![[$inst getMaster] isFiller]} {
+        set box [$inst getBBox]
+        lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set is_listed [dict create]
+foreach name $listed {
+    dict set is_listed $name 1
+}
+set kept 0
+set listed_changed 0
+set others {}
+set unit [$block getDbUnitsPerMicron]
+foreach start_net [$start_block getNets] {
+    if {[$start_net isSpecial] || [$start_net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$start_net getName]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[wire_signature [$start_net getWire]] eq [wire_signature [$net getWire]]} {
+        incr kept
+    } elseif {[dict exists $is_listed $name]} {
+        incr listed_changed
+    } else {
+        wire_signature [$net getWire]
+        lassign $::wire_box bx0 by0 bx1 by1
+        set nearest inf
+        foreach new $new_boxes {
+            lassign $new x0 y0 x1 y1
+            set dx [expr {max(0, max($x0 - $bx1, $bx0 - $x1))}]
+            set dy [expr {max(0, max($y0 - $by1, $by0 - $y1))}]
+            set nearest [expr {min($nearest, hypot($dx, $dy) / $unit)}]
+        }
+        lappend others [list $name $nearest]
+    }
+}
+odb::dbDatabase_destroy $start_db
+set near 0
+foreach other $others {
+    if {[lindex $other 1] <= 10.0} {
+        incr near
+    }
+}
+set report [open $build_dir/reports/eco1_rerouted.rpt w]
+puts $report "nets of 1.0 with the wires of 1.0: $kept"
+puts $report "nets of 1.0 whose pins changed, routed again: $listed_changed"
+puts $report "nets of 1.0 whose pins did not change, wires changed by the router: [llength $others]"
+puts $report "of these, within 10 um of a new cell: $near"
+puts $report "net, distance from its wires to the nearest new cell (um)"
+foreach other [lsort -real -index 1 $others] {
+    puts $report [format "%s %.1f" {*}$other]
+}
+close $report
+puts "eco1 route: $kept nets of 1.0 keep their wires, $listed_changed listed nets and [llength $others] others changed ($near within 10 um of a new cell)"
 save_stage eco
