@@ -374,7 +374,7 @@ before the ECO was written, by working cases through them. Nothing was run in th
    * - E9
      - low
      - "Clock tree of 1.0" and "wires of untouched nets" in the plan had no check that could fail.
-     - ``[frozen]`` keeps the clock tree with the new sinks listed. The wires of untouched nets are
-       not kept, because a detailed route of only the ECO's nets did not converge; every net is
-       routed again along its kept global route, and ``nets_rerouted`` is recorded with no bound.
+     - ``[frozen]`` keeps the clock tree with the new sinks listed. Only the nets whose pins changed
+       lose their wires; the route stage lists the neighbours that the router moved, and a goal
+       bounds ``nets_rerouted``.
      - frozen and goals in ``signoff/sabf_eco1.toml``; ``runs/09-eco1-lost-firings.rst``

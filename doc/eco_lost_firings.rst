@@ -110,10 +110,12 @@ How the database is changed
    are taken out only where new cells go.
 5. Timing and electrical repair may add buffers and resize only new cells. Cells of 1.0 are marked
    ``dont_touch``.
-6. Nets with a changed pin are routed again globally (incremental global route). In detail, every
-   signal net is then routed again along the global routes that the database keeps, 1.0's for the
-   nets that the ECO left, as the ECO of 1.0 did, followed by antenna repair, fill and the GDS. A detailed route of only those nets did not converge (run record
-   ``runs/09-eco1-lost-firings.rst``).
+6. Nets with a changed pin are routed again globally (incremental global route). Their wires are
+   removed, those that antenna repair drew from the global route included, and the detailed router
+   routes them starting from 1.0's wires of every other net. Where a new wire or cell leaves a
+   violation that the router clears only by moving a wire of 1.0, that net is routed again too;
+   ``flow/eco1_route.tcl`` lists every such net with its distance to the nearest new cell
+   (``build/eco1/reports/eco1_rerouted.rpt``). Antenna repair, fill and the GDS follow.
 
 What the database keeps
 -----------------------
@@ -125,6 +127,7 @@ pins, pin order, outline      ``[frozen]`` keep in ``signoff/sabf_eco1.toml``
 place of every 1.0 cell       ``[frozen]`` placement; removed gates and fillers listed under except
 clock tree of 1.0             ``[frozen]`` clock_tree, with the new registers, gate copies and their
                               buffers listed
-wires of untouched nets       not kept: every net is routed again in detail along its kept global
-                              route; ``[frozen]`` counts nets_rerouted
+wires of untouched nets       kept, but for the neighbours that the router moves to clear a
+                              violation (listed by the route stage); ``[frozen]`` counts
+                              nets_rerouted, and a goal bounds it
 ============================  =====================================================================

@@ -97,3 +97,11 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 544
+
+# The placed stage changes the pins of 1,096 nets (build/eco1/reports/eco1_changes.rpt), and the 594
+# gates that it removes take 250 routed nets of 1.0 with them (run eco1-m, counted against 1.0's
+# final database). The router may move as many neighbours again to clear the violations that the
+# new cells and wires leave: 2 x 1,346.
+[[goal]]
+figure = "nets_rerouted"
+max = 2692
