@@ -172,3 +172,12 @@ eco1-views: $(ECO1_DIR)/final/sabf.gds
 
 eco1-views-readback: eco1-views
 	$(MAKE) --no-print-directory views-readback $(ECO1_VIEWS) READBACK_DIR=$(ECO1_DIR)/views_readback
+
+# PICTURE
+# runs/eco1_changes.png: the ECO's new cells and the wires that changed, over 1.0's cells.
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DIR)/final/sabf.odb
+	PICTURE_DB=$(ECO1_DIR)/final/sabf.odb PICTURE_START_DB=$(FLOW_DIR)/final/sabf.odb \
+		PICTURE_CHANGES=$(ECO1_DIR)/reports/eco1_changes.rpt PICTURE_REROUTED=$(ECO1_DIR)/reports/eco1_rerouted.rpt \
+		PICTURE_BOXES=$(ECO1_DIR)/reports/picture_boxes.txt $(FLOW_OPENROAD) flow/eco1_picture.tcl
+	$(KLAYOUT_PYTHON) flow/eco1_picture.py $(ECO1_DIR)/reports/picture_boxes.txt runs/eco1_changes.png

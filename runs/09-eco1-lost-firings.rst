@@ -3,8 +3,8 @@ ECO 1: lost-firing count on release 1.0
 
 ECO 1 adds ``LOST_FIRINGS`` (0x01C) to release 1.0's final database (run 10b,
 ``build/flow/final/sabf.odb``) as ``doc/eco_lost_firings.rst`` plans it. The runs below were made in
-one checkout on 8 threads, from the RTL patch of ``b30c4e4``. Run eco1-j, the layout of record, used
-the stage scripts of ``8135bda``.
+one checkout on 8 threads (eco1-l on 6), from the RTL patch of ``b30c4e4``. Run eco1-m, the layout of
+record, used the stage scripts of ``1434672`` (``make eco1``).
 
 The patch
 ---------
@@ -115,7 +115,34 @@ eco1-k
     Each gate copy now takes the registers of one half of the group by place, and the copy and its
     buffer are placed at the middle of them before they are legalized. The placed stage put the
     buffers at (715, 786) and (878, 752) um, and the register pins read 62 ps at the slow corner with
-    placement estimates. eco1-k was not routed or signed off in this session.
+    placement estimates. Its route (every net again, as eco1-j) went from 13,297 violations to 0 in
+    seven passes; it was stopped in its antenna round, once eco1-l had shown a partial route.
+
+eco1-l (trial, 6 threads, outside the flow)
+    The placed database was read again to find why a route of only the ECO's nets had failed. Of the
+    1,096 nets that the placed stage lists as changed, 1,070 were not empty: antenna repair, which
+    the placed stage runs after the incremental global route, had drawn their global routes as
+    wires, on the global cells' centres. Wires on those centres fit eco1-d's markers (off-grid,
+    short and spacing in its one-pass route); eco1-d was not run again to confirm it. With
+    those wires removed and every other net keeping 1.0's wires, the router went from 5,612
+    violations to 0 in 15 minutes. ``flow/eco1_route.tcl`` now does this.
+
+eco1-m (layout of record)
+    ``make eco1`` with the scripts of ``1434672``; the placed stage is eco1-k's. The route stage took
+    1,308 s: 5,612 violations to 0 in seven passes, then one antenna round (9 nets; 29 to 0 in three
+    passes). Its report (``build/eco1/reports/eco1_rerouted.rpt``) compares every net with its wires
+    in 1.0's final database: 39,699 nets of 1.0 keep them exactly, the 624 listed nets of 1.0 have new
+    ones, and the router moved 922 other nets to clear its violations: 475 within 10 um of a new cell,
+    131 within 50 um, 225 within 200 um and 91 further. 411 of the 922 are clock-tree nets, which the
+    router routes with their double spacing. Why a net a few hundred um from any new cell was moved
+    was not traced; the router's repair windows follow the new wires of the listed nets, some of
+    which cross the core. Sign-off's ``frozen`` counts 2,527 nets rerouted (new and removed nets
+    included), against 17,035 in a frozen-only run on eco1-i, where every net was routed again.
+    The ECO check read setup +0.200 ns and hold +0.051 ns with no pin over a limit. Sign-off's
+    clocks check passed: the worst clock pin slew at typical is 141.74 ps
+    (``u_register_port.lost_view[15]``), and the ``core_lost`` registers' clock arrives at up to
+    3.220 ns at slow, 0.676 ns after the mean of ``clk``'s port registers (sign-off's port skew in
+    shift mode, limit 1.5 ns).
 
 Result
 ------

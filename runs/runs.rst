@@ -362,11 +362,31 @@ stage.
      - 09-eco1-lost-firings.rst
    * - eco1-k
      - 6
-     - ECO 1 with gate copies and buffers among their registers; placed stage only
+     - ECO 1 with gate copies and buffers among their registers; every net routed again, stopped in the antenna round
      -
      -
      -
      -
+     - 0 (router, first route)
+     -
+     - 09-eco1-lost-firings.rst
+   * - eco1-l
+     - 6
+     - trial on 6 threads: only the nets whose pins changed lose their wires; detailed route only
      -
      -
+     -
+     -
+     - 0 (router)
+     -
+     - 09-eco1-lost-firings.rst
+   * - eco1-m
+     - 6
+     - ECO 1 as eco1-k, with the route of eco1-l (scripts of 1434672); ECO check, GDS; release run
+     - +0.200 (ECO check)
+     - 0.00
+     - +0.051 (ECO check)
+     - 0
+     - 0 (router)
+     - 1,406,109 (design area)
      - 09-eco1-lost-firings.rst
