@@ -17,3 +17,21 @@ sabf,setup_slack_ns,0.197512
 sabf,synth_cells,39671
 sabf,timed_endpoints,32461
 sabf,wire_length_um,2.58831e+06
+sabf_eco1,bench_firing_cycles,1100
+sabf_eco1,bench_full_end_ns,408191
+sabf_eco1,bench_full_start_ns,114834
+sabf_eco1,bench_idle_end_ns,450774
+sabf_eco1,bench_idle_start_ns,409104
+sabf_eco1,cell_area_um2,725980
+sabf_eco1,core_area_um2,3.00071e+06
+sabf_eco1,die_area_um2,3.0778e+06
+sabf_eco1,excepted_endpoints,660
+sabf_eco1,exceptions,14
+sabf_eco1,hold_slack_ns,0.051096
+sabf_eco1,max_delays_ns,58.333
+sabf_eco1,period_ns,8.333
+sabf_eco1,power_mw,81.7807
+sabf_eco1,setup_slack_ns,0.199813
+sabf_eco1,synth_cells,39286
+sabf_eco1,timed_endpoints,32665
+sabf_eco1,wire_length_um,2.64582e+06
