@@ -254,24 +254,29 @@ Release 1.1
 
 Release 1.1 (ECO 1, ``LOST_FIRINGS``) keeps the pins, their order, the outline and the place of
 every cell of release 1.0, so the chip's floorplan keeps 1.0's LEF. The views were written by
-``make eco1-views`` from run eco1-j's final database and read back by ``make eco1-views-readback``:
-550 port checks at the slow and the fast corner, no difference, and equal insertion delays.
+``make eco1-views`` from run eco1-m's final database and read back by ``make eco1-views-readback``:
+550 port checks at the slow and the fast corner, no difference between block and views, and equal
+insertion delays.
 
 =====================  ==========================================================================
 view                   change from release 1.0
 =====================  ==========================================================================
 LEF                    none, byte for byte
-Liberty                arc values move by a few ps (``axi_rdata`` and others), because the ECO
-                       routes every net again; the port budgets hold at both corners
-netlist, SPEF, GDS     new: 470 cells added and 594 removed, every net routed again
+Liberty                port arcs move by up to 0.17 ns: the worst ``axi`` input setup slack at
+                       slow is 6.411 ns against 6.577 ns (the address decode gained 0x01C), the
+                       other port groups within 10 ps; the port budgets hold at both corners
+netlist, SPEF, GDS     new: 472 cells added (55 antenna diodes besides) and 594 removed; the nets
+                       whose pins changed and 922 neighbours routed again, the other 39,699 nets
+                       of 1.0 with 1.0's wires (``runs/09-eco1-lost-firings.rst``)
 SDC                    the same budgets; the register named as each port budget's
                        ``-reference_pin`` is another one of the same group
 =====================  ==========================================================================
 
-The register port answers 0x01C, which answered DECERR in 1.0. The scan chains of run eco1-j are
-longer by the 33 new registers: chain 2 (``clk``) holds 846 registers and chain 7 (``cfg_clk``) 202,
-and the shift simulation passes through all 6,024. The read-back gives insertion delays of 2.241 to
-3.474 ns (slow) and 0.947 to 1.409 ns (fast) for ``clk``, and 2.364 to 2.579 ns and 0.956 to 1.035 ns
-for ``cfg_clk``. The late end of ``clk`` is the 16 new count registers, whose gate copies drive them
-through buffers that eco1-j placed 300 um away; 1.0's ``clk`` spans 2.227 to 2.483 ns at slow.
-Release 1.1 is not signed off yet (see the README), so these views are for trial integration only.
+The register port answers 0x01C, which answered DECERR in 1.0. The scan chains are longer by the 33
+new registers: chain 2 (``clk``) holds 846 registers and chain 7 (``cfg_clk``) 202, and the shift
+simulation passes through all 6,024. The read-back gives insertion delays of 2.236 to 3.017 ns (slow)
+and 0.952 to 1.257 ns (fast) for ``clk``, and 2.351 to 2.543 ns and 0.948 to 1.028 ns for
+``cfg_clk``; release 1.0's ``clk`` spans 2.227 to 2.483 ns and its ``cfg_clk`` 2.365 to 2.474 ns at
+slow. The late end of ``clk`` is the 16 new count registers, which sit behind a new gate copy and
+its buffer at the end of a leaf of 1.0's tree. Setup and hold inside the block are met with this
+spread (sign-off slack in the release run of ``signoff/sabf_eco1.toml``).

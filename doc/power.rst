@@ -122,12 +122,14 @@ hands over. Run 9b's and eco-7b's figures are kept for comparison.
      - 24.388 and 0.282 mW
      -
 
-Release 1.1 (ECO 1, run eco1-j) adds 33 registers, 32 of them behind clock gates (the 16 count
+Release 1.1 (ECO 1, run eco1-m) adds 33 registers, 32 of them behind clock gates (the 16 count
 registers behind two new gate copies, the 16 view registers behind the gate of 1.0's other views):
 98.7% of 6,024 registers are behind gates (``make clock-gating``). Its idle figure is 9.7%
-(4.462 of 45.976 mW), from ``scripts/idle_power.py`` with the patched bench's workload. The idle
-power fell by 0.378 mW against run 10b although the ECO adds cells; every net was routed again, and
-the difference was not divided among the clock tree, the new cells and the new wires.
+(4.462 of 45.975 mW), from ``scripts/idle_power.py`` with the patched bench's workload. The idle
+power is 0.378 mW below run 10b's although the ECO adds cells, with the same workload windows
+(idle 409,103.6 to 450,773.6 ns). The difference was not divided among the clock tree, the
+removed and new cells and the wires. Run eco1-j, where every net was routed again, gave the same
+4.462 mW.
 
 Idle power fell against eco-7b because the clock tree stage now balances with 338
 ``sg13g2_buf_2`` buffers (run 9b; run 10b: 324 and 13 ``sg13g2_buf_4``) where the tree builder had

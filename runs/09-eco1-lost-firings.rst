@@ -144,8 +144,22 @@ eco1-m (layout of record)
     3.220 ns at slow, 0.676 ns after the mean of ``clk``'s port registers (sign-off's port skew in
     shift mode, limit 1.5 ns).
 
+signoff-eco1-m
+    A first ``--release`` run (2,707 s) passed 31 checks and failed ``record``: ``runs/signoff.csv``
+    had no row for ``sabf_eco1``, since signoff-eco1-j had not finished. The ``--record`` run
+    (5,155 s, DRC with the kit's extra rules 3,103 s, ``faults`` about 32 minutes) printed::
+
+        SIGNOFF PASS sabf_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+    Its rows were committed in ``c9027c6``, and the release run followed (3,564 s)::
+
+        SIGNOFF PASS sabf_eco1: 32 passed; not applicable: rebuilt, levels
+
 Result
 ------
+
+Sign-off figures are from the release run of ``signoff/sabf_eco1.toml`` on eco1-m
+(signoff-eco1-m, ``--release``, 2,707 s, against release 1.0's release run on run 10b).
 
 .. list-table::
    :header-rows: 1
@@ -153,48 +167,124 @@ Result
    * - figure
      - release 1.0 (run 10b)
      - eco1-j
+     - eco1-m
    * - setup, slow (ECO check)
      - +0.198 ns
      - +0.230 ns
+     - +0.200 ns
    * - hold, fast (ECO check)
      - +0.057 ns
      - +0.049 ns
+     - +0.051 ns
    * - slew, capacitance, fanout
+     - 0 pins over
      - 0 pins over
      - 0 pins over (ECO check, sign-off electrical)
    * - clock pin slew, typical
-     - 90.8 ps
+     - 90.83 ps
      - 178.63 ps (16 pins over 150 ps)
-   * - cells added, removed, resized, moved
+     - 141.74 ps (0 pins over)
+   * - cells added, removed, resized, moved (sign-off frozen)
      -
-     - 470, 594, 0, 0 (sign-off frozen)
-   * - nets whose wires changed
+     - 470, 594, 0, 0
+     - 472, 594, 0, 0 (and 55 antenna diodes)
+   * - nets rerouted (sign-off frozen)
      -
-     - not read: the run had not written its figures when this was written (17,035 in a frozen-only
-       run on eco1-i)
+     - every signal net routed again (17,035 counted on eco1-i)
+     - 2,527 (goal at most 2,692); the route stage's own count: 624 nets of 1.0 whose pins
+       changed, 922 others, 39,699 unchanged
+   * - wire length
+     - 2,588,306 um
+     -
+     - 2,645,822 um
    * - registers, behind clock gates
      - 5,991, 98.6%
+     - 6,024, 98.7%
      - 6,024, 98.7%
    * - idle over full standard-cell power
      - 10.4%
      - 9.7% (4.462 of 45.976 mW)
+     - 9.7% (4.462 of 45.975 mW)
    * - scan chains
      - 0 to 6: 829 or 830, 7: 186
      - 2: 846, 7: 202, the rest as in 1.0
+     - 2: 846, 7: 202, the rest as in 1.0
+   * - route stage time (8 threads)
+     - 
+     - 2,079 s
+     - 1,308 s
    * - sign-off
      - SIGNOFF PASS (release run)
-     - 29 checks passed, ``clocks`` failed (clock pin slew), ``faults`` and ``record`` unfinished
+     - 29 checks passed, ``clocks`` failed, ``faults`` and ``record`` unfinished
+     - SIGNOFF PASS sabf_eco1: 32 passed; not applicable: rebuilt, levels (release run)
 
-The ``axi_rdata`` outputs meet their 8.3 ns budget in both releases: sign-off's slack and port
-budgets (``sdc``, ``constrained``) passed in signoff-eco1-j at both corners in both modes, and the
-views' read-back of the output ports shows no difference between the block and its Liberty.
-Setup and hold per mode and corner were not tabulated for eco1-j in this session.
+Setup and hold at slow and fast in both modes, and the ``axi_rdata`` ports alone, read from each
+release run's ``report.json`` and ``timing/MODE/CORNER/sta.tsv`` by ``scripts/slack_table.py``. The
+``axi_rdata`` outputs have an output delay of 8.3 ns of ``cfg_clk``'s 16.666 ns, so their setup slack
+is what is left of the block's share; the ECO moved it by 34 ps at slow, and hold by 3 ps at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (sign-off)
+     - release 1.0 (signoff-10b release run)
+     - eco1-m (release run)
+   * - setup, func, slow_1p08V_125C
+     - +0.198 ns
+     - +0.200 ns
+   * - hold, func, slow_1p08V_125C
+     - +0.195 ns
+     - +0.181 ns
+   * - setup, func, fast_1p32V_m40C
+     - +3.101 ns
+     - +3.118 ns
+   * - hold, func, fast_1p32V_m40C
+     - +0.057 ns
+     - +0.051 ns
+   * - setup, shift, slow_1p08V_125C
+     - +7.846 ns
+     - +7.849 ns
+   * - hold, shift, slow_1p08V_125C
+     - +0.195 ns
+     - +0.181 ns
+   * - setup, shift, fast_1p32V_m40C
+     - +8.142 ns
+     - +8.143 ns
+   * - hold, shift, fast_1p32V_m40C
+     - +0.057 ns
+     - +0.051 ns
+   * - axi_rdata setup, func, slow_1p08V_125C
+     - +7.159 ns
+     - +7.193 ns
+   * - axi_rdata hold, func, slow_1p08V_125C
+     - +0.454 ns
+     - +0.453 ns
+   * - axi_rdata setup, func, fast_1p32V_m40C
+     - +7.595 ns
+     - +7.604 ns
+   * - axi_rdata hold, func, fast_1p32V_m40C
+     - +0.153 ns
+     - +0.150 ns
+   * - axi_rdata setup, shift, slow_1p08V_125C
+     - +49.296 ns
+     - +49.323 ns
+   * - axi_rdata hold, shift, slow_1p08V_125C
+     - no hold check
+     - no hold check
+   * - axi_rdata setup, shift, fast_1p32V_m40C
+     - +49.730 ns
+     - +49.739 ns
+   * - axi_rdata hold, shift, fast_1p32V_m40C
+     - no hold check
+     - no hold check
 
 What was not done
 -----------------
 
-- The wires of untouched nets are not kept: every net is routed again (eco1-i), so ``nets_rerouted``
-  counts every signal net, and no goal bounds it.
-- The clearance of eco1-c was taken out of the placed stage in eco1-j, since every net is routed again.
+- The router moved 922 nets of 1.0 whose pins did not change; the route stage lists them with their
+  distance to the nearest new cell. Holding them fixed (as special wires, eco1-e to eco1-h) left
+  violations that the router could not clear. Why nets a few hundred um from any new cell were
+  moved was not traced; the picture (``runs/eco1_changes.png``) shows them along the new wires of
+  the listed nets.
 - The special-wire route scripts of eco1-e to eco1-h were not kept.
-- eco1-k, the release run and ``make signoff`` from a clean checkout with the ECO were not run.
+- eco1-k's route was stopped in its antenna round once eco1-l had shown a partial route.

@@ -15,11 +15,11 @@ and hold are met in both modes at every corner, with no pin over its slew, capac
 limit, and DRC, LVS, IR and every project check pass.
 
 Release 1.1 adds the lost-firing count `LOST_FIRINGS` as ECO 1 on release 1.0's final database
-(`doc/eco_lost_firings.rst`). It is **not signed off yet**: the whole sign-off run of its configuration
-`signoff/sabf_eco1.toml` on run eco1-j passed 29 checks and failed one, the clock pin slew at typical
-on the 16 new count registers (178.63 ps against 150 ps), which stands in `signoff/pending`; its
-`faults` and `record` checks had not finished when this was written. The fix is
-in the stage script and has been placed (eco1-k), not yet routed or signed off (Release 1.1, below).
+(`doc/eco_lost_firings.rst`). It is **signed off**: `signoff run signoff/sabf_eco1.toml --release` on
+run eco1-m printed `SIGNOFF PASS sabf_eco1: 32 passed; not applicable: rebuilt, levels` (Release 1.1, below). No cell of 1.0 moved or changed
+size, the pins, outline and LEF are 1.0's, and 39,699 of 1.0's nets keep their wires.
+
+![ECO 1, run eco1-m: new cells red, wires of the nets whose pins changed blue, neighbours that the router moved orange, 1.0's cells grey](runs/eco1_changes.png)
 
 ## RTL freeze
 
@@ -42,6 +42,8 @@ made by `make signoff` with the flow of `bf1c206`; run 10c, `make signoff` in a 
 the same commit with an empty `build/`, gave byte-identical databases and netlists and a GDS that
 differs only in its dates. No later commit changes a stage's result. signoff-10b is the whole
 sign-off run on it, and `runs/signoff.csv` holds the figures it recorded (run 10c recorded the same).
+Rows marked 1.1 come from ECO 1's run eco1-m and the sign-off runs of `signoff/sabf_eco1.toml` on it
+(signoff-eco1-m), made with the stage scripts of `1434672`.
 
 | target | requirement | measured | run | status | release |
 |---|---|---|---|---|---|
@@ -65,42 +67,48 @@ sign-off run on it, and `runs/signoff.csv` holds the figures it recorded (run 10
 | LVS | clean | 11 of 11 items pass | signoff-10b, lvs | met | 1.0 |
 | DRC | clean, no waiver | no marker from the main and extra rules; density rules not run (no fill in the block) | signoff-10b, drc | met | 1.0 |
 | coverage | 90% of lines and branches | 100% of lines and branches, no exclusion | signoff coverage (CI) | met | 1.0 |
-| core clock, setup (ECO 1) | as above | ECO check +0.230 ns at slow; every corner and mode met in sign-off | eco1-j, signoff-eco1-j slack | met | 1.1 |
-| hold (ECO 1) | as above | ECO check +0.049 ns at fast; sign-off slack passed in both modes | eco1-j, signoff-eco1-j slack | met | 1.1 |
-| clock pin slew (ECO 1) | at most 150 ps at typical | 178.63 ps on the 16 new count registers (16 of 6,024 pins) | signoff-eco1-j, clocks | **open** | 1.1 |
-| frozen (ECO 1) | pins, pin order, outline, placement and clock tree of 1.0 kept | 0 changes beyond the listed 594 removed gates and 37 new clock-tree cells; 0 cells moved or resized | signoff-eco1-j, frozen | met | 1.1 |
-| clock gating (ECO 1) | at least 85% | 98.7% (5,943 of 6,024) | eco1-j, `make clock-gating` | met | 1.1 |
-| idle power (ECO 1) | at most 18% | 9.7% (4.462 of 45.976 mW) | eco1-j, idle power | met | 1.1 |
-| scan (ECO 1) | full scan | 8 chains through all 6,024 flops (chain 2: 846, chain 7: 202), shift simulation passes | eco1-j, scan shift | met | 1.1 |
+| core clock, setup (ECO 1) | as above | ECO check +0.200 ns at slow; sign-off +0.200 ns at slow, every corner and mode met | eco1-m, signoff-eco1-m slack | met | 1.1 |
+| hold (ECO 1) | as above | ECO check +0.051 ns at fast; sign-off +0.051 ns at fast, both modes met | eco1-m, signoff-eco1-m slack | met | 1.1 |
+| clock pin slew (ECO 1) | at most 150 ps at typical | 141.74 ps (`u_register_port.lost_view[15]`), 0 of 6,024 pins over | signoff-eco1-m, clocks | met | 1.1 |
+| frozen (ECO 1) | pins, pin order, outline, placement and clock tree of 1.0 kept | 0 changes beyond the listed 594 removed gates and 37 new clock-tree cells; 0 cells moved or resized, 472 added, 2,527 nets rerouted (goal at most 2,692) | signoff-eco1-m, frozen and goals | met | 1.1 |
+| electrical, DRC, LVS (ECO 1) | as above | no pin over a limit; no DRC marker (main rules in the release run, the kit's extra rules as well in the --record run, 3,103 s); LVS 11 of 11 | signoff-eco1-m | met | 1.1 |
+| clock gating (ECO 1) | at least 85% | 98.7% (5,943 of 6,024) | eco1-m, `make clock-gating` | met | 1.1 |
+| idle power (ECO 1) | at most 18% | 9.7% (4.462 of 45.975 mW) | eco1-m, idle power | met | 1.1 |
+| scan (ECO 1) | full scan | 8 chains through all 6,024 flops (chain 2: 846, chain 7: 202), shift simulation passes | eco1-m, scan shift | met | 1.1 |
 
 ## Closed and open
 
 Closed: the specification and interface note (`doc/`), the review tables (`doc/design_review.rst`,
-with the floorplan review P1 to P17 and the constraints and flow review F1 to F6), the reference
-model, the RTL at six lanes (frozen), a self-checking bench of twelve runs that passes bit-exact on
-the RTL and on the synthesized and final netlists, mutation testing (49 of 50 caught by the bench;
-the 50th, #103, is caught by an own check, see below), coverage of 100% in CI, constraints for
-`func` and `shift`, scan, clock trees, routing, antennas, setup, hold, clock pin slew and the
-electrical limits at every corner, the GDS, the hand-off views and their read-back
-(`make views views-readback`), the gating and idle-power report (`doc/power.rst`) and the
-integration notes (`doc/integration.rst`). `signoff/pending` holds no row for `sabf` (release 1.0).
+with the floorplan review P1 to P17, the constraints and flow review F1 to F6 and the review of
+ECO 1, E1 to E9), the reference model, the RTL at six lanes (frozen), a self-checking bench of
+twelve runs that passes bit-exact on the RTL and on the synthesized and final netlists, mutation
+testing (49 of 50 caught by the bench; the 50th, #103, is caught by an own check, see below),
+coverage of 100% in CI, constraints for `func` and `shift`, scan, clock trees, routing, antennas,
+setup, hold, clock pin slew and the electrical limits at every corner, the GDS, the hand-off views
+and their read-back (`make views views-readback`), the gating and idle-power report
+(`doc/power.rst`) and the integration notes (`doc/integration.rst`). ECO 1 (release 1.1) is signed
+off with its release run, its own checks pass, and its views are read back with no difference.
+`signoff/pending` is empty.
 
 Open for release 1.0: nothing. `make signoff` from a clean checkout with an empty `build/` (run 10c,
 before ECO 1 was added to it) printed `SIGNOFF PASS sabf: 29 passed` and every own check passed.
 
 Open for release 1.1 (ECO 1, `runs/09-eco1-lost-firings.rst`):
-- The clock pin slew at typical on the 16 `core_lost` registers, 178.63 ps against 150 ps in
-  signoff-eco1-j (`signoff/pending`). The clock buffers below the two new gate copies were placed
-  300 um from their registers. `flow/eco1.tcl`, as committed now, places each copy and its buffer
-  among its registers; its placed stage (eco1-k) reads 62 ps at the slow corner with placement
-  estimates. eco1-k has not been routed or signed off, so the figures for release 1.1 are those of
-  eco1-j, made with the stage scripts of `8135bda`.
-- The release run `signoff run signoff/sabf_eco1.toml --release` and `make signoff` from a clean
-  checkout with the ECO have not been run.
-- The ECO does not keep the wires of untouched nets. A detailed route of only its own nets did not
-  converge (the router read 1.0's wires back with 20,404 markers; held as special wires, 181 markers
-  remained and the router crashed), so every net is routed again along its kept global route, as the
-  ECO of 1.0 did. `frozen` counts the nets whose wires changed.
+- `make signoff` from a clean checkout with the ECO (run 11, below) had printed `SIGNOFF PASS sabf`
+  and every own check on release 1.0 passed; its ECO sign-off had not finished when this was
+  written.
+- The router moved 922 nets of 1.0 whose pins did not change, besides the 624 whose pins did
+  (`build/eco1/reports/eco1_rerouted.rpt`): 475 of them within 10 um of a new cell and 411 of them
+  clock-tree nets. The issue asks for a reroute of the ECO's own nets only; the rest of 1.0's nets,
+  39,699, keep their wires exactly. Why a net a few hundred um from any new cell was moved was not
+  traced; the picture shows them along the new wires of the listed nets.
+- The 16 count registers' clock arrives up to 3.017 ns at slow in the views' read-back, against
+  2.483 ns for 1.0's latest register: their gate copies and buffers hang below a leaf of 1.0's tree.
+  Setup and hold are met with it.
+- A configuration reset during a `LOST_FIRINGS` or `STATUS` clear is specified but not tested
+  (review E3), and a read at the exact edge of a core reset is not swept (E4).
+- CI does not run the ECO's `--only lock,design,bench` on the patched copy: CI already takes about
+  19 minutes against its 20-minute aim.
 
 Known weaknesses, none of them a sign-off item:
 - Mutant #103 (line-memory enable stuck at 1) still survives the sign-off mutant check: it changes
@@ -111,8 +119,11 @@ Known weaknesses, none of them a sign-off item:
 - The lane 5 and lane 2 sums straddle two line-memory macros (review finding P1). Both meet timing
   with margin (lane 5 +1.53 ns at slow in the ECO check of run 10b); a bit map with two whole lanes in each macro would remove the straddles and needs an
   RTL change.
-- A partial re-route of a few nets on the routed block does not converge (runs 7 and 9), so the ECO
-  routes every net again along the kept global routes, about 40 minutes on 8 threads.
+- The ECO stage of release 1.0 (`flow/eco.tcl`) routes every net again along the kept global routes,
+  about 40 minutes on 8 threads, because a partial route did not converge (runs 7 and 9). ECO 1
+  found the likely cause (antenna repair after an incremental global route draws the global routes
+  as wires, which a partial route then reads back); 1.0's stage was left as it is, so that `make`
+  rebuilds release 1.0 byte for byte.
 - The ECO's buffers drive nets that have no extracted parasitics until they are routed again; the
   ECO check after the reroute is what catches a miss (run 10a, -0.003 ns).
 - Liberty views carry no OCV derates and no power data; DRC density rules are not run and the block
@@ -130,18 +141,19 @@ Known weaknesses, none of them a sign-off item:
 | views | `make views` from run 10b's final database: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF (three corners), SDC (`func`, `shift`); read back by `make views-readback` with no difference |
 | record | `runs/08-clean-rebuild-and-release.rst`, `runs/signoff.csv` |
 
-## Release 1.1 (not yet released)
+## Release 1.1
 
 | item | value |
 |---|---|
 | change | `LOST_FIRINGS` at 0x01C, the firings lost to echo-buffer overflow (`doc/interface.rst`, `doc/spec.rst`) |
 | sources | patches in `eco/` (RTL, model, bench) applied by `make eco1-sources` to `build/eco1/src`; release 1.0's sources unchanged |
-| ECO | `flow/eco1.tcl` (cones, dead gates, scan, clocks, placement, repair, incremental global route) and `flow/eco1_route.tcl` (detailed route, antennas) on release 1.0's final database: 594 cells of 1.0 removed, 437 cells added before repair, 470 after, 0 moved or resized |
-| layout of record | eco1-j, stage scripts of `8135bda`: ECO check setup +0.230 ns, hold +0.049 ns, no pin over a limit |
-| sign-off | signoff-eco1-j (`signoff run signoff/sabf_eco1.toml --record`): 29 checks passed (DRC with the kit's extra rules, LVS, equiv, frozen, slack, electrical, gatesim, mutants and the rest), `clocks` failed on the clock pin slew at typical, and `faults` and `record` had not finished when this was written, so the run has no verdict here |
-| own checks on eco1-j | four-state, line-memory accesses (17,408 reads and writes), scan shift (6,024 registers in 8 chains), idle power 9.7%, clock gating 98.7%, floorplan: all pass |
-| views | `make eco1-views eco1-views-readback` on eco1-j: 550 port checks at each corner, no difference; the LEF is byte for byte release 1.0's (`doc/integration.rst`) |
-| record | `runs/09-eco1-lost-firings.rst` |
+| ECO | `flow/eco1.tcl` (cones, dead gates, scan, clocks, placement, repair, incremental global route) and `flow/eco1_route.tcl` (detailed route of the nets whose pins changed, antennas) on release 1.0's final database: 594 cells of 1.0 removed, 472 added (and 55 antenna diodes), 0 moved or resized |
+| layout of record | eco1-m, `make eco1` with the stage scripts of `1434672`: route stage 1,308 s, ECO check setup +0.200 ns, hold +0.051 ns, no pin over a limit |
+| release run | `signoff run signoff/sabf_eco1.toml -j 8 --release` at `c9027c6` (signoff-eco1-m): `SIGNOFF PASS sabf_eco1: 32 passed; not applicable: rebuilt, levels`, 3,564 s; the `--record` run before it (5,155 s) passed 31 checks, DRC with the kit's extra rules among them |
+| own checks on eco1-m | four-state, line-memory accesses, scan shift (6,024 registers in 8 chains), idle power 9.7%, clock gating 98.7%, floorplan: all pass |
+| views | `make eco1-views eco1-views-readback` on eco1-m: 550 port checks at each corner, no difference; the LEF is byte for byte release 1.0's (`doc/integration.rst`) |
+| clean rebuild | run 11: `make signoff` in a clean checkout of `1434672` with an empty `build/`, fast-forwarded to `a141f3b` (pending row removed, `nets_rerouted` goal, documents) during 1.0's detailed route: release 1.0 rebuilt and `SIGNOFF PASS sabf: 29 passed`, own checks passed; ECO 1 rebuilt with the same cells, places and wires as eco1-m (its DEF lists two pins of one net in the other order, its netlist is byte for byte eco1-m's); its sign-off had not finished when this was written |
+| record | `runs/09-eco1-lost-firings.rst`, `runs/eco1_changes.png` (`make eco1-picture`) |
 
 ## Layout
 
@@ -186,7 +198,7 @@ views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF an
 `build/views/`, as `doc/integration.rst` describes, and `make views-readback` reads them back at a
 small top level and compares them with the block.
 
-Other targets: `make eco1-sources`, `make eco1-synth`, `make eco1-views`, `make eco1-views-readback`, `make bench`, the flow stages `make synth floorplan pdn place scan cts grt route eco
+Other targets: `make eco1-sources`, `make eco1-synth`, `make eco1-views`, `make eco1-views-readback`, `make eco1-picture`, `make bench`, the flow stages `make synth floorplan pdn place scan cts grt route eco
 final gds`, `make early`, `make clock-latency`, `make domain-crossings`, `make picture`, `make congestion-picture`,
 `make routed-picture` and `make cases`. Results go to `build/`. Settings are split by stage in
 `flow/settings/`, and a stage is redone when the content of its script, its settings or the stage
