@@ -155,6 +155,24 @@ signoff-eco1-m
 
         SIGNOFF PASS sabf_eco1: 32 passed; not applicable: rebuilt, levels
 
+Run 11: ``make signoff`` from a clean checkout
+    A clean checkout of ``1434672`` with an empty ``build/`` ran ``make signoff`` (8 threads), with
+    the eco1-m sign-off runs beside it. During 1.0's detailed route it was fast-forwarded to
+    ``a141f3b``, which removed the pending row and added the ``nets_rerouted`` goal; no stage script
+    changed. Release 1.0 was rebuilt and printed ``SIGNOFF PASS sabf: 29 passed; not applicable:
+    lock, frozen, rebuilt, levels, record``, and its own checks passed. ECO 1 was then built on it:
+    placed stage 165 s, route stage 1,798 s, ECO check +0.200 / +0.051 ns. Its final database has
+    eco1-m's cells, places and wires (compared net by net), its netlist is byte for byte eco1-m's,
+    and its DEF lists two pins of one net in the other order. Its sign-off (``--record``, with DRC
+    on the kit's extra rules and the planted fault) printed::
+
+        SIGNOFF PASS sabf_eco1: 30 passed; not applicable: lock, rebuilt, levels, record
+
+    and recorded the same rows as signoff-eco1-m. Of the own checks on the ECO, four-state had passed
+    and the line-memory access check, scan shift, idle power, clock gating and floorplan checks were
+    still running when this record was committed; they passed on eco1-m's database in the project's
+    checkout.
+
 Result
 ------
 

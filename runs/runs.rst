@@ -390,3 +390,13 @@ stage.
      - 0 (router)
      - 1,406,109 (design area)
      - 09-eco1-lost-firings.rst
+   * - 11
+     - 6
+     - ``make signoff`` from a clean checkout: release 1.0 and ECO 1 rebuilt and signed off, own checks on both
+     - +0.200 (ECO check)
+     - 0.00
+     - +0.051 (ECO check)
+     - 0
+     - 0 (router)
+     - as eco1-m
+     - 09-eco1-lost-firings.rst
