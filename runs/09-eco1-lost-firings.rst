@@ -168,10 +168,10 @@ Run 11: ``make signoff`` from a clean checkout
 
         SIGNOFF PASS sabf_eco1: 30 passed; not applicable: lock, rebuilt, levels, record
 
-    and recorded the same rows as signoff-eco1-m. Of the own checks on the ECO, four-state had passed
-    and the line-memory access check, scan shift, idle power, clock gating and floorplan checks were
-    still running when this record was committed; they passed on eco1-m's database in the project's
-    checkout.
+    and recorded the same rows as signoff-eco1-m. Of the own checks on the ECO, four-state, the
+    line-memory access check and scan shift (6,024 registers) had passed, and idle power, clock
+    gating and the floorplan check were still running when this record was committed; they passed on
+    eco1-m's database in the project's checkout.
 
 Result
 ------

@@ -96,7 +96,8 @@ before ECO 1 was added to it) printed `SIGNOFF PASS sabf: 29 passed` and every o
 Open for release 1.1 (ECO 1, `runs/09-eco1-lost-firings.rst`):
 - `make signoff` from a clean checkout with the ECO (run 11, below) printed `SIGNOFF PASS sabf` and
   `SIGNOFF PASS sabf_eco1`, and every own check on release 1.0 passed; of the own checks on the ECO
-  only four-state had finished when this was committed (the rest pass on eco1-m's database, which
+  four-state, line-memory accesses and scan shift had passed and idle power, clock gating and the
+  floorplan check were still running when this was committed (they pass on eco1-m's database, which
   run 11's equals cell for cell and wire for wire).
 - The router moved 922 nets of 1.0 whose pins did not change, besides the 624 whose pins did
   (`build/eco1/reports/eco1_rerouted.rpt`): 475 of them within 10 um of a new cell and 411 of them
@@ -153,7 +154,7 @@ Known weaknesses, none of them a sign-off item:
 | release run | `signoff run signoff/sabf_eco1.toml -j 8 --release` at `c9027c6` (signoff-eco1-m): `SIGNOFF PASS sabf_eco1: 32 passed; not applicable: rebuilt, levels`, 3,564 s; the `--record` run before it (5,155 s) passed 31 checks, DRC with the kit's extra rules among them |
 | own checks on eco1-m | four-state, line-memory accesses, scan shift (6,024 registers in 8 chains), idle power 9.7%, clock gating 98.7%, floorplan: all pass |
 | views | `make eco1-views eco1-views-readback` on eco1-m: 550 port checks at each corner, no difference; the LEF is byte for byte release 1.0's (`doc/integration.rst`) |
-| clean rebuild | run 11: `make signoff` in a clean checkout of `1434672` with an empty `build/`, fast-forwarded to `a141f3b` (pending row removed, `nets_rerouted` goal, documents) during 1.0's detailed route: release 1.0 rebuilt and `SIGNOFF PASS sabf: 29 passed`, own checks passed; ECO 1 rebuilt with the same cells, places and wires as eco1-m (its DEF lists two pins of one net in the other order, its netlist is byte for byte eco1-m's); `SIGNOFF PASS sabf_eco1: 30 passed` (`lock` not applicable outside the project's own checkout); of its own checks on the ECO, four-state had passed and the rest were still running at this commit |
+| clean rebuild | run 11: `make signoff` in a clean checkout of `1434672` with an empty `build/`, fast-forwarded to `a141f3b` (pending row removed, `nets_rerouted` goal, documents) during 1.0's detailed route: release 1.0 rebuilt and `SIGNOFF PASS sabf: 29 passed`, own checks passed; ECO 1 rebuilt with the same cells, places and wires as eco1-m (its DEF lists two pins of one net in the other order, its netlist is byte for byte eco1-m's); `SIGNOFF PASS sabf_eco1: 30 passed` (`lock` not applicable outside the project's own checkout); of its own checks on the ECO, four-state, line-memory accesses and scan shift had passed, and idle power, clock gating and floorplan were still running at this commit |
 | record | `runs/09-eco1-lost-firings.rst`, `runs/eco1_changes.png` (`make eco1-picture`) |
 
 ## Layout
