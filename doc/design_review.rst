@@ -29,8 +29,8 @@ Findings
      - high
      - At ``N_ECHO`` = 544 one firing of stall overflowed the 512-word buffer, and recovery took about 85
        firings.
-     - ``N_ECHO`` is at most 496, the buffer absorbs a stall of 508 words, and the interface note states
-       the stall absorbed and the recovery rate.
+     - ``N_ECHO`` is at most 496, the buffer absorbs a stall of one firing period (1,100 cycles) at any
+       phase, and the interface note states the stall absorbed and the recovery rate.
      - stall (full firing at ``N_ECHO`` = 496, no overflow), overflow
    * - R3
      - high

@@ -72,9 +72,11 @@ A group streams during the opening firing of the next group, or in the drain pas
 clears, at one word every two cycles at most. Outside those firings ``line_tready`` has no effect.
 
 Stall absorbed
-    While the lanes are stopped the echo buffer keeps filling. It absorbs a stall during which the AFE
-    delivers up to 508 words (a header and ``N_ECHO`` samples per firing, and four words of standing
-    level). That is at least one full firing period (1,100 cycles) for ``N_ECHO`` up to 496.
+    While the lanes are stopped the echo buffer keeps filling. It absorbs a stall of one firing period
+    (1,100 cycles) at any phase, for ``N_ECHO`` up to 496. A longer stall can overflow even when fewer
+    words arrive during it than the buffer has room for, because after the stall the array stays as far
+    behind the AFE as the stall lasted, and the buffer must hold every word that the AFE delivers in any
+    window of that length.
 
 Recovery
     Once the stall ends the array runs firings back to back in 1,072 cycles while the AFE fires every
@@ -97,8 +99,9 @@ AXI4-Lite on ``cfg_clk`` with 32-bit data and a 13-bit byte address. The registe
 The port handles one transaction at a time. A write is taken when both ``axi_awvalid`` and
 ``axi_wvalid`` are high, with ``axi_awready`` and ``axi_wready`` high together in that cycle. A read
 is taken with ``axi_arready``. When a write and a read are both presented to an idle port in the same
-cycle, the write is taken first. The next transaction is taken after the response handshake of the
-previous one. Responses are OKAY (0), SLVERR (2) or DECERR (3).
+cycle, the write is taken first. A write counts as presented once ``axi_awvalid`` and ``axi_wvalid``
+are both high, and a read presented before that is taken first. The next transaction is taken after
+the response handshake of the previous one. Responses are OKAY (0), SLVERR (2) or DECERR (3).
 
 While ``cfg_rst_n`` is low, or its synchronizer has not released it, every ready and valid output is
 low. In the first cycle after release the port takes a transaction.
@@ -129,7 +132,8 @@ Unlisted fields read 0 and ignore writes, and a write to a read-only register is
 Other addresses of the lower 4 KB read 0, ignore writes and answer DECERR. A write to ``N_ECHO``
 whose whole 32-bit value lies outside 1 to 496 answers SLVERR and leaves the register as it was. A
 core reset clears the ``STATUS`` bits, ``FIRING``, ``PERIOD`` and, from release 1.1, ``LOST_FIRINGS``. ``armed`` is set from arming until the core goes idle after a stop, and ``busy`` while the array
-processes a firing or drains, stalled or not.
+processes a firing or drains, stalled or not. A firing completes at its last array step, which waits
+while a stalled stream holds the array.
 
 Lost-firing count
 ~~~~~~~~~~~~~~~~~
@@ -152,10 +156,10 @@ Pair table
 
 Entry ``e`` (0 to ``64 * LANES - 1``) sits at ``0x1000 + 8e``: bits 31 to 0 at the lower word and bits
 63 to 32 at the upper word. A write to a lower word is staged in the register port and answered at
-once. A write to an upper word writes the whole entry, made of that word and the staged lower word,
-and is answered once the entry is in the table. A read reads the addressed half from the table.
-Addresses past the last entry answer DECERR, read 0 and change nothing, and a lower word written
-there is not staged.
+once. A configuration reset clears the staged word to 0, and a core reset keeps it. A write to an
+upper word writes the whole entry, made of that word and the staged lower word, and is answered once
+the entry is in the table. A read reads the addressed half from the table. Addresses past the last
+entry answer DECERR, read 0 and change nothing, and a lower word written there is not staged.
 
 Accesses to core resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

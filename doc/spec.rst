@@ -146,19 +146,24 @@ Firing sequence
 
 Capture
     While the core is armed (see below), every ``adc_marker`` with ``adc_valid`` starts a firing.
+    Samples after arming and before the first marker are ignored and set no status bit.
     Capture counts every marker, including those it drops, to give the frame firing number ``F``
     (0 for the first marker after arming, wrapping at ``32 * G``, 1,376 at six lanes). A marker is taken when its header and
     first sample fit in the echo buffer, and capture then writes a header word and the first
     ``N_ECHO`` samples from the marker on as they come. A sample that finds the buffer full ends its
     firing, which is then cut (see below), and sets ``STATUS.overflow``. After an overflow capture
-    takes only a marker at which the buffer has room for the header and all ``N_ECHO`` samples. A
-    firing that is not taken is dropped whole, sets ``STATUS.overflow`` alone and marks the next header
-    with the dropped bit.
+    takes only a marker at which the buffer has room for the header and all ``N_ECHO`` samples, until
+    it has taken one such marker. A firing that is not taken is dropped whole, sets
+    ``STATUS.overflow`` and marks the next header with the dropped bit.
     Samples past ``N_ECHO`` before the next marker are ignored and set ``STATUS.framing``, as does an
-    echo ended early by a marker or by a stop. An overflow cut sets ``STATUS.overflow`` alone.
+    echo ended early by a marker or by a stop. A firing that overflow drops or cuts sets
+    ``STATUS.overflow`` alone, whatever its length.
 
 Echo buffer
-    512 words of 32 bits, used as a FIFO.
+    512 words of 32 bits, used as a FIFO. The room that capture checks counts the words in the macro.
+    Up to three more wait in the array's read queue, which takes a word from the macro only in a cycle
+    without a capture write, so a marker can be dropped and the next one taken while the lanes are
+    stopped.
 
     ======  =================================================================
     word    bits
@@ -188,9 +193,9 @@ Block enable
 Cut firing
     A firing is cut when a header stands in the echo buffer where a sample word is due (a short echo,
     which sets ``STATUS.framing``), or when the echo buffer is empty and capture has closed the firing
-    (run cleared and the AFE silent for 16 cycles). Its remaining steps with ``j < N_ECHO`` then run
-    input-free, and its group is damaged. Capture closes a stopped firing in the 16th consecutive
-    cycle without a sample.
+    (after an overflow, or with ``run`` cleared and a marker or the AFE silent for 16 cycles). Its
+    remaining steps with ``j < N_ECHO`` then run input-free, and its group is damaged. Capture closes a
+    stopped firing in the 16th consecutive cycle without a sample.
 
 Pair entries
     The sequencer loads each lane's two entries for the expected next firing ``F + 1`` into shadow
@@ -231,7 +236,8 @@ after the core has seen ``run`` low since its own reset, so that after a core re
 must write ``run`` 0 and then 1. ``N_ECHO`` written while armed is used from the next arming.
 
 When ``run`` clears, capture accepts no further marker and finishes the firing that it is writing.
-A marker that arrives meanwhile is not counted and ends that echo.
+A marker that arrives meanwhile is not counted and ends that echo. The samples after it are ignored
+and set no status bit.
 The array processes every firing that capture accepted, then drains a group that holds data, then
 goes idle. A rise of ``run`` before the drain ends arms the core once it is idle.
 
@@ -281,8 +287,8 @@ Errors and recovery
      - an active pair's index outside 0 to 63
      - that product reads a zero sample
    * - missing
-     - damage found: a gap in the firing numbers at a firing start, a cut, or a group closed without
-       its firing 31
+     - a gap in the firing numbers at a firing start, a cut, or the close of a damaged group (when it
+       streams or is drained)
      - the group's words carry ``line_tuser[1]``
    * - core_error (``PORT_STATUS``)
      - a register-port access to a core resource while the core is in reset
