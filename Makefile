@@ -9,8 +9,9 @@ include flow/flow.mk
 include flow/views.mk
 include flow/eco1.mk
 include flow/s133.mk
+include flow/eco2.mk
 
-.PHONY: all cases cases-check check-model bench function early check-floorplan four-state line-memory-accesses scan-shift idle-power idle-power-split clock-gating clock-latency domain-crossings signoff picture routed-picture ci clean
+.PHONY: all cases cases-check check-model bench function early check-floorplan four-state line-memory-accesses scan-shift idle-power idle-power-split clock-gating clock-latency domain-crossings reset-arcs signoff picture routed-picture ci clean
 
 all: place
 
@@ -87,15 +88,38 @@ CROSSING_DB ?= $(FLOW_DIR)/final/sabf.odb
 domain-crossings: | $(CROSSING_DB)
 	CROSSING_DB=$(CROSSING_DB) CROSSING_SPEF=$(FLOW_DIR)/final/sabf_%.spef $(FLOW_OPENROAD) scripts/domain_crossings.tcl
 
+# Setup and hold of the changes that a reset causes through the registers' clear pins, with the
+# preset and clear arcs enabled, at the slow and fast corners in sessions of their own. The slow
+# corner runs first, because the fast run checks the report for it. Another build passes its
+# database, SPEF files (% for the corner), report and RESET_ARCS_ENV (env with its FLOW_SETTINGS).
+RESET_ARCS_DB ?= $(FLOW_DIR)/final/sabf.odb
+RESET_ARCS_SPEF ?= $(FLOW_DIR)/final/sabf_%.spef
+RESET_ARCS_REPORT ?= $(FLOW_DIR)/reports/reset_arcs.rpt
+RESET_ARCS_ENV ?= env
+reset-arcs: | $(RESET_ARCS_DB)
+	@mkdir -p $(dir $(RESET_ARCS_REPORT))
+	rm -f $(RESET_ARCS_REPORT)
+	status=0; \
+	for corner in slow fast; do \
+		$(RESET_ARCS_ENV) RESET_ARCS_CORNER=$$corner RESET_ARCS_DB=$(RESET_ARCS_DB) RESET_ARCS_SPEF=$(RESET_ARCS_SPEF) \
+			RESET_ARCS_REPORT=$(RESET_ARCS_REPORT) $(FLOW_OPENROAD) scripts/reset_arcs.tcl || status=1; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
-# Rebuilds releases 1.0 and 1.1 and the speed grade 133 from the sources and signs off each with its
-# own configuration (--record writes its figures to runs/signoff.csv), followed by the project's own
-# checks. Release 1.0's flow (8 threads) and the grade's (7) start together, ECO 1 (8) follows
-# 1.0's GDS, and 1.0's sign-off waits for ECO 1's GDS, so that at most 15 threads run at once. The
-# three sign-offs then run side by side with 5 jobs each. Every step runs, and the target fails if
-# any of them failed.
-.PHONY: sabf-signoff
+# Rebuilds releases 1.3 and 1.4 from the sources and signs off each with its own configuration
+# (--record writes its figures to runs/signoff.csv), followed by the project's own checks. Both
+# flows run on 7 threads, and release 1.0's flow (8), whose final database is the start of both
+# footprint checks, beside them. The two sign-offs then run side by side with 5 jobs each. Every
+# step runs, and the target fails if any of them failed.
+.PHONY: sabf-signoff signoff-1.0-1.2
 signoff:
+	$(MAKE) --no-print-directory -k -j3 gds eco2-signoff s133-eco2-signoff SIGNOFF_CORES=5
+
+# Releases 1.0, 1.1 and 1.2 as they were signed off. Release 1.0's flow (8 threads) and the grade's
+# (7) start together, ECO 1 (8) follows 1.0's GDS, and 1.0's sign-off waits for ECO 1's GDS, so that
+# at most 15 threads run at once. The three sign-offs then run side by side with 5 jobs each.
+signoff-1.0-1.2:
 	$(MAKE) --no-print-directory -k -j3 sabf-signoff eco1-signoff s133-signoff SIGNOFF_CORES=5
 
 sabf-signoff: gds | $(ECO1_DIR)/final/sabf.gds
@@ -119,8 +143,8 @@ routed-picture: $(FLOW_DIR)/final/sabf.gds
 	$(KLAYOUT_PYTHON) flow/routed_picture.py $< runs/routed.png
 
 # CONTINUOUS INTEGRATION
-ci: check-model cases-check four-state line-memory-accesses function place early check-floorplan s133-early
-	@echo "ci: 9 passed, 0 failed"
+ci: check-model cases-check four-state line-memory-accesses function eco2-bench place early check-floorplan s133-early
+	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf build/*

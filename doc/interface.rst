@@ -65,8 +65,9 @@ Line stream
 The stream follows the AXI4-Stream valid/ready rules: a word moves when ``line_tvalid`` and
 ``line_tready`` are both high, and a word once valid holds until it moves. A group leaves as 512
 words, one for each depth point, in order, with ``line_tlast`` on the last. ``line_tuser`` is the
-same on every word of a group. ``line_tready`` may be low for any time. The lanes stop within four
-cycles of ``line_tready`` falling and no word is lost or repeated.
+same on every word of a group. ``line_tready`` may be low for any time. In a pass that streams, the
+lanes stop within four cycles of ``line_tready`` falling while the output register holds a word, and
+no word is lost or repeated.
 
 A group streams during the opening firing of the next group, or in the drain pass after ``run``
 clears, at one word every two cycles at most. Outside those firings ``line_tready`` has no effect.
@@ -168,7 +169,8 @@ Accesses to core resources
 core. While the core is in reset
 (``PORT_STATUS.core_in_reset``), an access to them answers SLVERR, has no effect, reads 0 and sets
 ``PORT_STATUS.core_error``. An access already under way when the core reset arrives ends the same
-way. ``CTRL``, ``N_ECHO``, ``PORT_STATUS`` and ``ID`` answer as usual during a core reset.
+way, except a pair-table write that has reached the table, which answers OKAY (from releases 1.3 and
+1.4). ``CTRL``, ``N_ECHO``, ``PORT_STATUS`` and ``ID`` answer as usual during a core reset.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -183,12 +183,14 @@ Array
 
 Block enable
     One register, set when the next step can run: its sample word is in the echo buffer (or the step
-    is input-free) and, in a firing that streams, the output stage has room. It enables every
-    datapath register. The output stage holds two words (the output register and a skid register),
-    and ``line_tready`` reaches the enable register through logic, so the lanes advance at most once
-    more after ``line_tready`` falls with both words held, and never later than four cycles after it
-    falls. Input capture, the output stage, the pair-table loader and the register port do not wait
-    for it.
+    is input-free) and, in a pass that streams (a firing or the drain pass), ``line_tready`` is high
+    or the output register is empty. It enables every datapath register. The output stage holds two
+    words (the output register and a skid register), and ``line_tready`` reaches the enable register
+    through logic. With a word held the lanes therefore stop on the second edge after ``line_tready``
+    falls, and the skid register takes the word of a step already under way. A pass whose output
+    register is empty runs until it offers a word, because a sink may wait for ``line_tvalid`` before
+    it raises ``line_tready``. Input capture, the output stage, the pair-table loader and the register
+    port do not wait for the enable.
 
 Cut firing
     A firing is cut when a header stands in the echo buffer where a sample word is due (a short echo,
@@ -247,7 +249,8 @@ Resets
 Each domain has an active-low reset pin (``rst_n`` for ``clk``, ``cfg_rst_n`` for ``cfg_clk``),
 taken through a two-flop synchronizer that synchronizes assertion as well as release. Every register
 of the domain then changes only at a clock edge, so each change that a reset causes is a timed path,
-including those into the other domain and into the SRAM inputs. A reset acts two edges of its clock
+including those into the other domain and into the SRAM inputs. Static timing sees these paths only
+with the registers' clear and set arcs enabled, which OpenSTA leaves out by default. A reset acts two edges of its clock
 after the pin falls. In shift mode ``scan_mode`` holds every synchronizer output inactive.
 
 ======================  =========================================================================
@@ -258,7 +261,8 @@ reset                   effect
                         SRAM contents. The register port answers every access to a core resource
                         (pair table, ``STATUS``, ``FIRING``, ``PERIOD``, ``LOST_FIRINGS``) with
                         SLVERR while the core
-                        is in reset, including one already under way when the reset arrives.
+                        is in reset, including one already under way when the reset arrives. A
+                        pair-table write that has reached the table by then answers OKAY.
                         ``line_tvalid`` is low and ADC samples are ignored.
 ``cfg_rst_n`` alone     Returns the registers to their defaults, which clears ``run``. The core
                         stops as for a cleared ``run``. The AXI ports accept nothing.

@@ -3,7 +3,7 @@
 # of release 1.0 into its own ORFS folder. The ECO stages then work on release 1.0's final database.
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES = $(sort $(wildcard eco/lost_firings_*.patch))
 ECO1_FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(ECO1_DIR)/orfs NUM_CORES=$(FLOW_NUM_CORES) TMPDIR=/tmp
 ECO1_ORFS_RESULTS = $(ECO1_DIR)/orfs/results/ihp-sg13g2/sabf/base

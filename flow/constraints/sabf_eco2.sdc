@@ -1,0 +1,2 @@
+source flow/constraints/sabf.sdc
+source flow/constraints/reset_arcs.sdc

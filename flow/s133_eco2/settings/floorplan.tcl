@@ -1,0 +1,1 @@
+source flow/s133/settings/floorplan.tcl
