@@ -50,16 +50,20 @@ Findings
      - high
      - With the output register behind the block enable, a word was taken twice after a stall or the
        enable never rose.
-     - Output register and skid buffer have their own enable; the block enable reads their occupancy.
-     - stall (random ``line_tready``, each word once and in order; RTL assertion on the stop latency)
+     - Output register and skid buffer have their own enable; in a pass that streams the block enable
+       waits while the output register holds a word and ``line_tready`` is low.
+     - stall (random ``line_tready``, each word once and in order; stalls at a slow input and in the
+       drain pass; RTL assertion on the stop latency)
    * - R6
      - medium
      - A configuration reset cleared ``run`` and ``N_ECHO`` inside the core's setup window; a core reset
        left an AXI read without a response and moved SRAM inputs inside their hold window.
      - Both resets are synchronized in assertion and release; the core takes ``N_ECHO`` at arming; an
-       access under way ends with SLVERR.
+       access under way ends with SLVERR, except a table write that reached the table (OKAY).
      - reset_cfg, reset_core (each in mid-traffic with a table access in flight and an access in the
-       first cycle after the reset ends); recovery and removal at sign-off
+       first cycle after the reset ends, and a core reset 0 to 23 cycles after a table write, a
+       clear or a read); recovery and removal at sign-off; the legs through clear pins by
+       ``make reset-arcs``
    * - R7
      - medium
      - A 64-bit entry written as two halves could be loaded half old, and a port write meeting a load had

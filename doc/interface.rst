@@ -110,24 +110,24 @@ low. In the first cycle after release the port takes a transaction.
 Registers
 ~~~~~~~~~
 
-=======  ===========  =======  ==========================================================  =======
-address  name         access   fields                                                      domain
-=======  ===========  =======  ==========================================================  =======
-0x000    CTRL         RW       [0] run, default 0                                          cfg
-0x004    N_ECHO       RW       [8:0] echo samples a firing, 1 to 496, default 480          cfg
-0x008    STATUS       RW1C/RO  [0] overflow, [1] framing, [2] window_miss, [3] missing     core
-                               (sticky, write 1 to clear); [8] armed, [9] busy (RO)
-0x00C    PORT_STATUS  RW1C/RO  [0] core_error (sticky, write 1 to clear);                  cfg
-                               [8] core_in_reset (RO)
-0x010    FIRING       RO       [10:0] ``F`` of the last completed firing;                  core
-                               [31:16] firings completed since arming, wrapping
-0x014    PERIOD       RO       [15:0] clk cycles between the last two firing completions,  core
-                               saturating at 65,535, 0 until two have completed
-0x018    ID           RO       [31:16] 0x5ABF, [7:0] ``LANES``                             cfg
-0x01C    LOST_FIRINGS RW       [15:0] firings lost to overflow since the last clear,       core
-                               saturating at 65,535; a write of any value clears it
-                               (from release 1.1)
-=======  ===========  =======  ==========================================================  =======
+=======  ============  =======  ==========================================================  =======
+address  name          access   fields                                                      domain
+=======  ============  =======  ==========================================================  =======
+0x000    CTRL          RW       [0] run, default 0                                          cfg
+0x004    N_ECHO        RW       [8:0] echo samples a firing, 1 to 496, default 480          cfg
+0x008    STATUS        RW1C/RO  [0] overflow, [1] framing, [2] window_miss, [3] missing     core
+                                (sticky, write 1 to clear); [8] armed, [9] busy (RO)
+0x00C    PORT_STATUS   RW1C/RO  [0] core_error (sticky, write 1 to clear);                  cfg
+                                [8] core_in_reset (RO)
+0x010    FIRING        RO       [10:0] ``F`` of the last completed firing;                  core
+                                [31:16] firings completed since arming, wrapping
+0x014    PERIOD        RO       [15:0] clk cycles between the last two firing completions,  core
+                                saturating at 65,535, 0 until two have completed
+0x018    ID            RO       [31:16] 0x5ABF, [7:0] ``LANES``                             cfg
+0x01C    LOST_FIRINGS  RW       [15:0] firings lost to overflow since the last clear,       core
+                                saturating at 65,535; a write of any value clears it
+                                (from release 1.1)
+=======  ============  =======  ==========================================================  =======
 
 Unlisted fields read 0 and ignore writes, and a write to a read-only register is ignored with OKAY.
 Other addresses of the lower 4 KB read 0, ignore writes and answer DECERR. A write to ``N_ECHO``

@@ -1,4 +1,9 @@
 source flow/settings.tcl
+
+# The views model the functional timing, so the clear and set arcs that a build's settings enable
+# stay out. The changes that a reset causes through them are timed inside the block by
+# scripts/reset_arcs.tcl.
+set sta_preset_clear_arcs_enabled 0
 if {[info exists ::env(NUM_CORES)]} {
     set_thread_count $::env(NUM_CORES)
 } else {
