@@ -319,3 +319,40 @@ The hold margins are smaller than the base grade's, so for the grade the chip mu
 ``cfg_clk`` pin no more than 0.06 ns later and no more than 0.15 ns earlier than its ``clk`` pin at
 the fast corner. The two north line-memory macros are mirrored (MY) inside the block, which the chip
 does not see.
+
+Releases 1.3 and 1.4
+--------------------
+
+Releases 1.3 (120 MHz) and 1.4 (the speed grade 133) carry release 1.1's function with the mended
+stream stop and table-write response (:doc:`interface`), laid out anew with release 1.0's and the
+grade's settings. Both keep release 1.0's pins, their order and the outline, and their LEFs are byte
+for byte release 1.0's. Their views were written by ``make eco2-views`` and ``make s133-eco2-views``
+from runs eco2-c and s133-eco2-c and read back with no difference (550 port checks at each corner).
+
+==================  =========================  =========================
+insertion (ns)      release 1.3                release 1.4
+==================  =========================  =========================
+``clk`` slow        2.202 to 2.521             1.769 to 2.516
+``clk`` fast        0.929 to 1.072             0.760 to 1.058
+``cfg_clk`` slow    2.402 to 2.536             2.339 to 2.639
+``cfg_clk`` fast    0.953 to 1.024             0.906 to 1.060
+==================  =========================  =========================
+
+The flow of both releases times the changes that a reset causes through register clear pins, and
+``make eco2-reset-arcs`` and ``make s133-eco2-reset-arcs`` time them on the final databases at both
+corners. The Liberty views leave these arcs out, like the views of the earlier releases, so a top
+level that reads them does not see a reset's change at the ports. Inside the block the worst such
+leg to a port has +1.532 ns at slow in release 1.3 and +1.567 ns in release 1.4. The paths between the domains, reset legs
+included (``make eco2-domain-crossings``, ``make s133-eco2-domain-crossings``):
+
+=========================  =====================  =====================
+paths                      release 1.3            release 1.4
+                           setup slow, hold fast  setup slow, hold fast
+=========================  =====================  =====================
+``clk`` to ``cfg_clk``     3.44, 0.15 ns          2.48, 0.11 ns
+``cfg_clk`` to ``clk``     1.32, 0.10 ns          0.77, 0.11 ns
+=========================  =====================  =====================
+
+At the fast corner the chip must keep its ``cfg_clk`` pin no more than 0.15 ns later and no more than
+0.10 ns earlier than its ``clk`` pin for release 1.3, and no more than 0.11 ns either way for release
+1.4.

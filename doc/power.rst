@@ -216,3 +216,22 @@ with 319 group delay buffers and 403 hold cells of its own. The idle figure rose
 tree above the gates toggles in every cycle at either speed and is the larger part of idle power.
 Both windows had simulated activity on all 143,562 pins. The figures were not divided further
 between the tree, the registers and the logic.
+
+Releases 1.3 and 1.4
+--------------------
+
+Releases 1.3 and 1.4 are new layouts of release 1.1's logic with the mended stream stop and table
+write, which add four registers (6,028). ``make eco2-checks`` and ``make s133-eco2-checks`` measured
+them on the final databases of runs eco2-c and s133-eco2-c:
+
+=================================  ==========  ===================  ===================
+figure                             limit       release 1.3          release 1.4
+                                               (120 MHz)            (133.33 MHz)
+=================================  ==========  ===================  ===================
+registers behind clock gates       at least    98.6% (5,943 of      98.6% (5,943 of
+                                   85%         6,028)               6,028)
+standard-cell power, full load                 47.132 mW            53.440 mW
+standard-cell power, idle                      4.968 mW             5.504 mW
+idle over full load                at most     10.5%                10.3%
+                                   18%
+=================================  ==========  ===================  ===================

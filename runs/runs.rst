@@ -470,3 +470,63 @@ stage.
      - 0 (deck, main rules)
      - as s133-e
      - 10-speed-grade-133.rst
+   * - eco2-a
+     - 6
+     - clock tree, stopped (``scan_mode`` timed through the clear arcs)
+     - -1.06
+     - -42.31
+     - +0.07
+     -
+     -
+     -
+     - 11-eco2-stop-and-reset.rst
+   * - eco2-b
+     - 6
+     - clock tree, stopped (reset synchronizer clocked ahead of the tree)
+     - 0.00
+     - 0.00
+     - -2.08
+     -
+     -
+     -
+     - 11-eco2-stop-and-reset.rst
+   * - eco2-c
+     - 6
+     - ECO check of release 1.3
+     - +0.284
+     - 0.00
+     - +0.063
+     - 0
+     - 0
+     -
+     - 11-eco2-stop-and-reset.rst
+   * - s133-eco2-c
+     - 6
+     - ECO check of release 1.4
+     - +0.444
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     -
+     - 11-eco2-stop-and-reset.rst
+   * - signoff-eco2-c
+     - 6
+     - sign-off of eco2-c: SIGNOFF PASS sabf_eco2, 31 passed
+     - +0.284
+     - 0.00
+     - +0.063
+     - 0
+     - 0 (deck, 862 rules)
+     - 736,064 (cells)
+     - 11-eco2-stop-and-reset.rst
+   * - signoff-s133-eco2-c
+     - 6
+     - sign-off of s133-eco2-c: SIGNOFF PASS sabf_133_eco2, 31 passed
+     - +0.444
+     - 0.00
+     - +0.055
+     - 0
+     - 0 (deck, 862 rules)
+     - 744,746 (cells)
+     - 11-eco2-stop-and-reset.rst

@@ -35,6 +35,24 @@ sabf_133,setup_slack_ns,0.352967
 sabf_133,synth_cells,39286
 sabf_133,timed_endpoints,32622
 sabf_133,wire_length_um,2.56277e+06
+sabf_133_eco2,bench_firing_cycles,1100
+sabf_133_eco2,bench_full_end_ns,367342
+sabf_133_eco2,bench_full_start_ns,103342
+sabf_133_eco2,bench_idle_end_ns,405664
+sabf_133_eco2,bench_idle_start_ns,368164
+sabf_133_eco2,cell_area_um2,744746
+sabf_133_eco2,core_area_um2,3.00071e+06
+sabf_133_eco2,die_area_um2,3.0778e+06
+sabf_133_eco2,excepted_endpoints,650
+sabf_133_eco2,exceptions,14
+sabf_133_eco2,hold_slack_ns,0.055067
+sabf_133_eco2,max_delays_ns,57.5
+sabf_133_eco2,period_ns,7.5
+sabf_133_eco2,power_mw,93.0377
+sabf_133_eco2,setup_slack_ns,0.444488
+sabf_133_eco2,synth_cells,39619
+sabf_133_eco2,timed_endpoints,32699
+sabf_133_eco2,wire_length_um,2.62724e+06
 sabf_eco1,bench_firing_cycles,1100
 sabf_eco1,bench_full_end_ns,408191
 sabf_eco1,bench_full_start_ns,114834
@@ -53,3 +71,21 @@ sabf_eco1,setup_slack_ns,0.199813
 sabf_eco1,synth_cells,39286
 sabf_eco1,timed_endpoints,32665
 sabf_eco1,wire_length_um,2.64582e+06
+sabf_eco2,bench_firing_cycles,1100
+sabf_eco2,bench_full_end_ns,408191
+sabf_eco2,bench_full_start_ns,114834
+sabf_eco2,bench_idle_end_ns,450774
+sabf_eco2,bench_idle_start_ns,409104
+sabf_eco2,cell_area_um2,736064
+sabf_eco2,core_area_um2,3.00071e+06
+sabf_eco2,die_area_um2,3.0778e+06
+sabf_eco2,excepted_endpoints,664
+sabf_eco2,exceptions,14
+sabf_eco2,hold_slack_ns,0.063397
+sabf_eco2,max_delays_ns,58.333
+sabf_eco2,period_ns,8.333
+sabf_eco2,power_mw,82.7156
+sabf_eco2,setup_slack_ns,0.284088
+sabf_eco2,synth_cells,39619
+sabf_eco2,timed_endpoints,32691
+sabf_eco2,wire_length_um,2.56843e+06

@@ -30,10 +30,24 @@ for byte release 1.1's.
 applicable: rebuilt, levels, record` (setup +0.353 ns at slow, hold +0.052 ns at fast, DRC with the
 kit's extra rules, LVS, IR 0.097%), and every own check passed. Release 1.2 is **signed off**:
 `signoff run signoff/sabf_133.toml --release` on s133-e printed `SIGNOFF PASS sabf_133: 32 passed;
-not applicable: rebuilt, levels`. A clean-checkout `make signoff` with all three builds is still
-open (below).
+not applicable: rebuilt, levels`.
 
 ![Speed grade 133, run s133-e: Metal2 blue, Metal3 red, Metal4 green, Metal5 orange](runs/s133_routed.png)
+
+Releases 1.3 (120 MHz) and 1.4 (speed grade 133) carry ECO 2 on release 1.1's sources
+(`runs/11-eco2-stop-and-reset.rst`): in a pass that streams the lanes now stop within four cycles
+of `line_tready` falling whenever the output register holds a word, a pair-table write that a core
+reset interrupts after it reached the table answers OKAY, and every change that a reset causes
+through a register's clear pin is timed and met at slow and fast (on release 1.0 such legs miss by
+up to 1.564 ns). Both were laid out anew inside release 1.0's pins and outline (runs eco2-c and
+s133-eco2-c), and their LEFs are byte for byte 1.0's. `signoff run signoff/sabf_eco2.toml --record` on
+eco2-c printed `SIGNOFF PASS sabf_eco2: 31 passed; not applicable: rebuilt, levels, record` (setup
++0.284 ns at slow, hold +0.063 ns at fast), and `signoff run signoff/sabf_133_eco2.toml --record` on
+s133-eco2-c printed `SIGNOFF PASS sabf_133_eco2: 31 passed; not applicable: rebuilt, levels, record`
+(+0.444 / +0.055 ns), each with DRC including the kit's extra rules, LVS and the footprint against
+release 1.0's final database; every own check passed on both. @RELEASE_STATUS@
+
+![Release 1.3, run eco2-c: Metal2 blue, Metal3 red, Metal4 green, Metal5 orange](runs/eco2_routed.png)
 
 ## RTL freeze
 
@@ -61,7 +75,9 @@ Rows marked 1.1 come from ECO 1's run eco1-m and the sign-off runs of `signoff/s
 the base grade's 120 MHz, 133 for the speed grade 133) and the release. Rows of grade 133 come from
 run s133-e, made with the stage scripts of `c3f2352`, and from the `--record` sign-off run of
 `signoff/sabf_133.toml` on it (signoff-s133-e, `runs/10-speed-grade-133.rst`), and release 1.2's
-release run on the same layout passed.
+release run on the same layout passed. Rows of releases 1.3 and 1.4 come from runs eco2-c and
+s133-eco2-c, made with the stage scripts of `1cb38cc`, their `--record` sign-off runs and their own
+checks (`runs/11-eco2-stop-and-reset.rst`).
 
 | target | requirement | measured | run | status | grade, release |
 |---|---|---|---|---|---|
@@ -104,6 +120,18 @@ release run on the same layout passed.
 | clock gating (grade 133) | at least 85% | 98.7% (5,943 of 6,024) | s133-e, `make clock-gating` | met | 133, 1.2 |
 | idle power (grade 133) | at most 18% | 10.4% (5.365 of 51.758 mW at 133.33 MHz) | s133-e, idle power | met | 133, 1.2 |
 | scan (grade 133) | full scan at 20 MHz | 8 chains through all 6,024 flops, shift simulation passes | s133-e, scan shift | met | 133, 1.2 |
+| stream stop (ECO 2) | lanes stop within 4 cycles of `line_tready` falling | stall run with back-pressure at a slow input, after a streaming firing and in the drain pass: `stop_on_backpressure` never fires; it fires 30 times on release 1.1's RTL | signoff bench (CI `make eco2-bench`) | met | 120 and 133, 1.3 and 1.4 |
+| table write at a core reset (ECO 2) | SLVERR only for an access without effect | 96 writes with the reset 0 to 23 cycles after: SLVERR with the old entry or OKAY with the new; 12 answered SLVERR with the new entry on release 1.1's RTL | signoff bench | met | 120 and 133, 1.3 and 1.4 |
+| core clock, setup (release 1.3) | 120 MHz at slow with OCV | WNS +0.284 ns at slow; every corner and mode met | signoff-eco2-c, slack | met | 120, 1.3 |
+| hold (release 1.3) | met at slow and fast | WNS +0.063 ns at fast | signoff-eco2-c, slack | met | 120, 1.3 |
+| reset legs (release 1.3) | each change a reset causes is a timed path (`doc/spec.rst`, Resets) | 3,316 endpoints: slow setup +0.895, slow hold +1.193, fast setup +3.173, fast hold +0.415 ns | eco2-c, `make eco2-reset-arcs` | met | 120, 1.3 |
+| footprint, electrical, DRC, LVS, IR (release 1.3) | pins, order and outline of release 1.0; limits as above | 0 changes against 1.0's final database, LEF byte for byte 1.0's; clock pin slew 104.54 ps; no pin over a limit; no DRC marker (862 rules); LVS 145,126 instances; IR 0.088% | signoff-eco2-c | met | 120, 1.3 |
+| clock gating, idle power, scan (release 1.3) | at least 85%, at most 18%, full scan | 98.6% (5,943 of 6,028); 10.5% (4.968 of 47.132 mW); 8 chains through 6,028 flops | eco2-c, `make eco2-checks` | met | 120, 1.3 |
+| core clock, setup (release 1.4) | 133.33 MHz at slow with OCV | WNS +0.444 ns at slow; every corner and mode met | signoff-s133-eco2-c, slack | met | 133, 1.4 |
+| hold (release 1.4) | met at slow and fast | WNS +0.055 ns at fast | signoff-s133-eco2-c, slack | met | 133, 1.4 |
+| reset legs (release 1.4) | as for 1.3 | 3,321 endpoints: slow setup +0.521, slow hold +1.095, fast setup +2.692, fast hold +0.385 ns | s133-eco2-c, `make s133-eco2-reset-arcs` | met | 133, 1.4 |
+| footprint, electrical, DRC, LVS, IR (release 1.4) | as for 1.3 | 0 changes against 1.0's final database, LEF byte for byte 1.0's; clock pin slew 102.09 ps; no pin over a limit; no DRC marker (862 rules); LVS 145,275 instances; IR 0.109% | signoff-s133-eco2-c | met | 133, 1.4 |
+| clock gating, idle power, scan (release 1.4) | as for 1.3 | 98.6% (5,943 of 6,028); 10.3% (5.504 of 53.440 mW at 133.33 MHz); 8 chains through 6,028 flops | s133-eco2-c, `make s133-eco2-checks` | met | 133, 1.4 |
 
 ## Closed and open
 
@@ -145,15 +173,15 @@ Open for release 1.1 (ECO 1, `runs/09-eco1-lost-firings.rst`):
   Setup and hold are met with it.
 - A configuration reset during a `LOST_FIRINGS` or `STATUS` clear is specified but not tested
   (review E3), and a read at the exact edge of a core reset is not swept (E4).
-- CI does not run the ECO's `--only lock,design,bench` on the patched copy: CI already takes about
-  19 minutes against its 20-minute aim.
+- CI runs the bench of ECO 2's patched copy (`make eco2-bench`), whose runs hold every check of
+  ECO 1's bench, and not ECO 1's own `--only lock,design,bench`.
 
 Open for the speed grade 133 (release 1.2, `doc/speed_grade_133.rst`, `runs/10-speed-grade-133.rst`):
 - Release 1.2 is signed off on s133-e (`--release`, 32 passed, with the records of `405289a`; `record`
   found all 20 figures within 2%), but no clean rebuild of it has been run yet.
-- `make signoff` from a clean checkout with all three builds has not been run. Its budget from the
-  run records is about 3 h 53 min. The grade's own flow took 1 h 35 min to the GDS on 7 threads,
-  with release 1.0's rebuild beside it (run s133-e).
+- `make signoff-1.0-1.2` from a clean checkout with all three builds has not been run. Its budget
+  from the run records is about 3 h 53 min. The grade's own flow took 1 h 35 min to the GDS on 7
+  threads, with release 1.0's rebuild beside it (run s133-e).
 - The closing ECO kept the wires of 40,675 nets and routed 76 touched nets again; the router moved
   618 others. `make s133-moved-nets` places 129 of them within 2 um of a change that the ECO made and
   all but 22 within 100 um of one, consistent with the router ripping up every net in a window round
@@ -164,6 +192,21 @@ Open for the speed grade 133 (release 1.2, `doc/speed_grade_133.rst`, `runs/10-s
   must hold its `cfg_clk` pin within 0.06 ns after its `clk` pin at that corner (`doc/integration.rst`).
 - Hand-off views of the grade are written and read back (`make s133-views-readback`, no difference;
   the LEF is byte for byte release 1.0's and 1.1's) but not committed.
+
+Open for releases 1.3 and 1.4 (ECO 2, `runs/11-eco2-stop-and-reset.rst`):
+- `make signoff` (both releases with release 1.0's flow beside them) has not been run from a clean
+  checkout. The layouts of record were made by `make eco2` and `make s133-eco2` in this checkout,
+  the sign-off runs by `signoff run` by hand, with the same configurations.
+- The stream-stop test fails through the RTL assertion `stop_on_backpressure`; the port checks show
+  no difference, so the test cannot fail on a netlist.
+- A `STATUS` or `LOST_FIRINGS` clear that a core reset interrupts 0 to 3 cycles after its `cfg_clk`
+  edge answers SLVERR although the clear may have reached the core. The core reset clears both
+  registers itself, so no read shows it.
+- A configuration reset during a table write that a core reset also interrupts is not tested, and
+  review items E3 and E4 remain as for release 1.1.
+- Releases 1.0 to 1.2 keep both faults, and their reset legs were never timed: on release 1.0's
+  final database, rebuilt here, 518 endpoints miss by up to 1.564 ns at slow (`make reset-arcs`).
+  Releases 1.1 and 1.2 were not measured.
 
 Known weaknesses, none of them a sign-off item:
 - Mutant #103 (line-memory enable stuck at 1) still survives the sign-off mutant check: it changes
@@ -225,18 +268,32 @@ Known weaknesses, none of them a sign-off item:
 | power | 51.758 mW standard cells at full load and 5.365 mW idle at 133.33 MHz; 91.04 mW in all at typical in sign-off (`doc/power.rst`) |
 | record | `runs/10-speed-grade-133.rst`, `runs/s133_routed.png` (`make s133-picture`) |
 
+## Releases 1.3 and 1.4 (ECO 2)
+
+| item | value |
+|---|---|
+| change | in a pass that streams the block enable waits while the output register holds a word and `line_tready` is low, and `stop_on_backpressure` checks that rule; a pair-table write that a core reset interrupts answers OKAY once it is in the table (write toggle in the crossing bank, not cleared by the core reset); the reset legs through clear pins are timed (`doc/spec.rst`, `doc/interface.rst`) |
+| sources | `eco/stop_and_reset_rtl.patch` and `eco/stop_and_reset_bench.patch` on release 1.1's patched copy (`make eco2-sources`, `build/eco2/src`); release 1.1's patches and sources unchanged |
+| tests | `stall`: back-pressure at a slow input (all five phases of a 5-cycle spacing), after the last word of a streaming firing and in the drain pass; both `reset_core` runs: a core reset 0 to 23 cycles after an upper-word write, a `STATUS` clear, a `LOST_FIRINGS` clear and a table read. On release 1.1's RTL the stall run fails on the assertion and both reset_core runs on 12 of 96 writes; on the mended RTL all 12 runs pass with `bench_firing_cycles` 1100 |
+| flow | `flow/eco2.mk`: both builds laid out anew with release 1.0's and the grade's stage scripts and settings, each with a settings folder that enables OpenSTA's preset and clear arcs (`flow/eco2/settings`, `flow/s133_eco2/settings`); `scan_mode`'s paths through those arcs are false (`flow/constraints/reset_arcs.sdc`) |
+| layouts of record | release 1.3: run eco2-c (`make eco2`, `build/eco2`), ECO check +0.284 / +0.063 ns, 62 min to the GDS on 7 threads; release 1.4: run s133-eco2-c (`make s133-eco2`, `build/s133_eco2`), ECO check +0.444 / +0.050 ns, 57 min; both with the stage scripts of `1cb38cc` |
+| sign-off | signoff-eco2-c: `signoff run signoff/sabf_eco2.toml -j 6 --record` at `1cb38cc`, `SIGNOFF PASS sabf_eco2: 31 passed; not applicable: rebuilt, levels, record`, about 54 min; signoff-s133-eco2-c: `signoff run signoff/sabf_133_eco2.toml -j 7 --record`, `SIGNOFF PASS sabf_133_eco2: 31 passed; not applicable: rebuilt, levels, record`, about 53 min; the two side by side; rows in `runs/signoff.csv` @RELEASE_ROWS@ |
+| own checks | `make eco2-checks` and `make s133-eco2-checks`: four-state, line-memory accesses, scan shift (6,028 registers in 8 chains), idle power 10.5% and 10.3%, clock gating 98.6%, floorplan, reset legs (slow setup +0.895 and +0.521 ns, fast hold +0.415 and +0.385 ns): all pass |
+| views | `make eco2-views eco2-views-readback` and the same for `s133-eco2`: 550 port checks at each corner, no difference; LEFs byte for byte release 1.0's (`doc/integration.rst`) |
+| record | `runs/11-eco2-stop-and-reset.rst`, `runs/eco2_routed.png`, `runs/s133_eco2_routed.png` (`make eco2-picture s133-eco2-picture`) |
+
 ## Layout
 
 | path | what |
 |---|---|
 | `doc/` | specification, interface, floorplan, integration notes, power report, design review, ECO 1 plan |
-| `eco/` | ECO 1: patches to the RTL, model and bench, and the patched copy's design description |
+| `eco/` | ECO 1 (`lost_firings_*`) and ECO 2 (`stop_and_reset_*`): patches to the RTL, model and bench, and the patched copies' design descriptions |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact Python model and the vector generator |
 | `tb/`, `tests/cases/` | self-checking bench and the model's vectors |
-| `flow/` | synthesis configuration, constraints, OpenROAD stages, hand-off views; `flow/s133/` the speed grade's configuration, design description and settings |
-| `scripts/` | the project's own checks: floorplan and scan targets, four-state, line-memory accesses, scan shift, idle power, clock gating, clock latency, domain crossings, views read-back |
-| `signoff/` | sign-off configurations (release 1.0, ECO 1 with the generated frozen list, speed grade 133), the locked limits of the base grade and the speed grade, and the pending list |
+| `flow/` | synthesis configuration, constraints, OpenROAD stages, hand-off views; `flow/s133/` the speed grade's configuration, design description and settings; `flow/eco2.mk`, `flow/eco2/` and `flow/s133_eco2/` the builds of releases 1.3 and 1.4 |
+| `scripts/` | the project's own checks: floorplan and scan targets, four-state, line-memory accesses, scan shift, idle power, clock gating, clock latency, domain crossings, reset legs through clear pins, views read-back |
+| `signoff/` | sign-off configurations (release 1.0, ECO 1 with the generated frozen list, speed grade 133, releases 1.3 and 1.4), the locked limits of the base grade and the speed grade, and the pending list |
 | `tests/` | own checks' benches (four-state, line-memory accesses, scan shift, power windows) and the planted fault |
 | `runs/` | run table, run records, layout and congestion pictures |
 
@@ -254,30 +311,34 @@ an illegal macro or an unconnected supply), runs `signoff run --early` on the pl
 checks the floorplan and scan targets. For the speed grade 133 it synthesizes the patched sources at
 7.5 ns, builds the grade's floorplan and runs `signoff run signoff/sabf_133.toml --early` on it
 (`make s133-early`, about 2 minutes), so that the grade's constraints are checked at every landing.
-It took 16 minutes (985 s) on a clean checkout of `48c926e` with an empty HOME,
-19 minutes (1,143 s) on a clean checkout of `9e9971d` with an empty HOME and a sign-off run beside it, 21 minutes (1,282 s) on a clean checkout of `16611cc` with an empty HOME and a sign-off run beside it, and, with the grade's early check, 20 minutes (1,176 s) on a clean checkout of `c3f2352` with an empty HOME and the grade's flow beside it, and 19 minutes (1,145 s) on a clean checkout of `405289a` with an empty HOME and the grade's release run beside it. The ECO's `--only lock,design,bench` on the patched copy (about 2 minutes of
-bench alone, 120 s in signoff-eco1-j) is not in CI, because CI would then pass the 20-minute aim.
+It also runs the bench of releases 1.3 and 1.4 on the patched copy (`make eco2-bench`). It took 16 minutes (985 s) on a clean checkout of `48c926e` with an empty HOME,
+19 minutes (1,143 s) on a clean checkout of `9e9971d` with an empty HOME and a sign-off run beside it, 21 minutes (1,282 s) on a clean checkout of `16611cc` with an empty HOME and a sign-off run beside it, and, with the grade's early check, 20 minutes (1,176 s) on a clean checkout of `c3f2352` with an empty HOME and the grade's flow beside it, and 19 minutes (1,145 s) on a clean checkout of `405289a` with an empty HOME and the grade's release run beside it. ECO 1's `--only lock,design,bench` on its patched copy is not in CI, since ECO 2's bench runs the
+same runs and more. With ECO 2's bench, CI took 14 minutes (843 s) on a clean checkout of `8177018` with an empty
+HOME and both releases' sign-off runs beside it.
 
-`make signoff` rebuilds every result from a clean checkout to GDS and signs off all three builds:
-release 1.0 (synthesis, floorplan, grid, placement, scan, clock tree, global route, detailed route,
-ECO and its check, final views and GDS in `build/flow/`), ECO 1 on its final database (`make eco1`:
-patched copy, its synthesis, cones, placed and routed stages, check, final views and GDS in
-`build/eco1/`), and the speed grade 133 (`make s133`: the patched copy synthesized at 7.5 ns and laid
-out anew in `build/s133/`). Each is signed off with its own configuration and `--record`, which
-writes `runs/signoff.csv`, and followed by the project's own checks (`four-state`,
-`line-memory-accesses`, `scan-shift`, `idle-power`, `clock-gating`, `check-floorplan`; for ECO 1 also
-the committed frozen list against the stage's report). The grade's flow (7 threads) runs beside
-1.0's (8) from the start, ECO 1 (8) follows 1.0's GDS, and the three sign-offs start together once
-ECO 1's GDS exists, with 5 jobs each. The budget from the run records is about 3 h 53 min, set by
-1.0, ECO 1 and ECO 1's sign-off (`doc/speed_grade_133.rst`); a whole clean `make signoff` with the
-grade has not been run yet. Before the grade, from an empty `build/` the flow took 1 h 41 min to the
-GDS on 8 threads (run 10c, with other runs beside it), and the whole `make signoff` 2 h 56 min.
+`make signoff` rebuilds releases 1.3 and 1.4 from a clean checkout to GDS and signs them off: the
+patched copy with ECO 2 (`make eco2-sources`), release 1.3 laid out anew at 120 MHz (`make eco2`:
+synthesis, floorplan, grid, placement, scan, clock tree, global route, detailed route, ECO and its
+check, final views and GDS in `build/eco2/`) and release 1.4 at 133.33 MHz (`make s133-eco2`, in
+`build/s133_eco2/`), each on 7 threads, with release 1.0's flow (8 threads, `build/flow/`) beside
+them, whose final database is the start of both footprint checks. Each release is signed off with
+its own configuration and `--record`, which writes `runs/signoff.csv`, and followed by the
+project's own checks (`make eco2-checks`, `make s133-eco2-checks`: four-state, line-memory accesses,
+scan shift, idle power, clock gating, floorplan and the reset legs). Here the two flows took 62 and
+57 minutes to the GDS side by side, release 1.0's 46 minutes, and the `--record` sign-offs about 54 and 53 minutes side by side;
+a whole clean `make signoff` has not been run. `make signoff-1.0-1.2` rebuilds and signs off
+releases 1.0, 1.1 and 1.2 as before: release 1.0, ECO 1 on its final database (`make eco1`) and the
+speed grade 133 (`make s133`), with a budget from the run records of about 3 h 53 min.
 `make s133-signoff` builds and signs off the grade alone once release 1.0's final database exists. `make views` writes the hand-off
 views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC) into
 `build/views/`, as `doc/integration.rst` describes, and `make views-readback` reads them back at a
 small top level and compares them with the block.
 
-Other targets: the grade's stages `make s133-synth s133-floorplan s133-place s133-scan s133-cts
+Other targets: the stages of releases 1.3 and 1.4 (`make eco2-synth eco2-floorplan eco2-place
+eco2-cts eco2-grt eco2-route eco2-final eco2` and the same with `s133-eco2`), `make eco2-bench` (the
+mended bench), `make eco2-reset-arcs`, `make eco2-domain-crossings`, `make eco2-views`,
+`make eco2-views-readback`, `make eco2-picture` and the same for `s133-eco2`, `make reset-arcs` (the
+reset legs of release 1.0), the grade's stages `make s133-synth s133-floorplan s133-place s133-scan s133-cts
 s133-grt s133-route s133-final s133`, `make s133-classes CLASS_STAGE=place|cts|grt` (worst paths of
 each class of the grade's plan), `make s133-check-floorplan`, `make s133-checks`, `make s133-views`,
 `make s133-views-readback`, `make s133-macro-clocks`, `make s133-moved-nets`,
