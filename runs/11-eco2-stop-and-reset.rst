@@ -198,6 +198,12 @@ their final databases (``make eco2-checks``, ``make s133-eco2-checks``)::
      - 98.6%, 6,028 registers in 8 chains
      - 98.6%, 6,028 registers in 8 chains
 
+With the rows committed (``34c7057``), the release runs of both passed side by side in about 39
+minutes each (main DRC rules, 590; ``record`` found all 20 figures within 2%)::
+
+    SIGNOFF PASS sabf_eco2: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS sabf_133_eco2: 32 passed; not applicable: rebuilt, levels
+
 The views of both were written and read back with no difference (550 port checks at each corner),
 and both LEFs are byte for byte release 1.0's. The first read-back of release 1.4 differed by up to
 0.05 ns in 20 output hold checks, because the build's settings enable the clear arcs and the timing

@@ -530,3 +530,23 @@ stage.
      - 0 (deck, 862 rules)
      - 744,746 (cells)
      - 11-eco2-stop-and-reset.rst
+   * - release-eco2-c
+     - 6
+     - release run of eco2-c: SIGNOFF PASS sabf_eco2, 32 passed
+     - +0.284
+     - 0.00
+     - +0.063
+     - 0
+     - 0 (deck, main rules)
+     - as eco2-c
+     - 11-eco2-stop-and-reset.rst
+   * - release-s133-eco2-c
+     - 6
+     - release run of s133-eco2-c: SIGNOFF PASS sabf_133_eco2, 32 passed
+     - +0.444
+     - 0.00
+     - +0.055
+     - 0
+     - 0 (deck, main rules)
+     - as s133-eco2-c
+     - 11-eco2-stop-and-reset.rst

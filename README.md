@@ -45,7 +45,11 @@ eco2-c printed `SIGNOFF PASS sabf_eco2: 31 passed; not applicable: rebuilt, leve
 +0.284 ns at slow, hold +0.063 ns at fast), and `signoff run signoff/sabf_133_eco2.toml --record` on
 s133-eco2-c printed `SIGNOFF PASS sabf_133_eco2: 31 passed; not applicable: rebuilt, levels, record`
 (+0.444 / +0.055 ns), each with DRC including the kit's extra rules, LVS and the footprint against
-release 1.0's final database; every own check passed on both. @RELEASE_STATUS@
+release 1.0's final database; every own check passed on both. Releases 1.3 and 1.4 are **signed off**:
+with those rows committed (`34c7057`), `signoff run signoff/sabf_eco2.toml --release` printed
+`SIGNOFF PASS sabf_eco2: 32 passed; not applicable: rebuilt, levels` and `signoff run
+signoff/sabf_133_eco2.toml --release` printed `SIGNOFF PASS sabf_133_eco2: 32 passed; not
+applicable: rebuilt, levels`.
 
 ![Release 1.3, run eco2-c: Metal2 blue, Metal3 red, Metal4 green, Metal5 orange](runs/eco2_routed.png)
 
@@ -146,10 +150,15 @@ and their read-back (`make views views-readback`), the gating and idle-power rep
 (`doc/power.rst`) and the integration notes (`doc/integration.rst`). ECO 1 (release 1.1) is signed
 off with its release run, its own checks pass, and its views are read back with no difference.
 The speed grade 133's layout (run s133-e) passed its `--record` sign-off run and every own check,
-and its views are read back with no difference. `signoff/pending` is empty.
+and its views are read back with no difference. ECO 2 (releases 1.3 and 1.4) mends the stream stop
+and the table-write response with a test for each that fails on release 1.1's RTL, times the reset
+legs through clear pins in the flow and in an own check, and both new layouts passed their sign-off
+runs and every own check. `signoff/pending` is empty.
 
-Open for release 1.0: nothing. `make signoff` from a clean checkout with an empty `build/` (run 10c,
-before ECO 1 was added to it) printed `SIGNOFF PASS sabf: 29 passed` and every own check passed.
+Open for release 1.0: its reset legs through clear pins were never timed, and 518 of them miss
+(below, releases 1.3 and 1.4); release 1.0 keeps them, as it keeps its layout. The clean-checkout
+`make signoff` of run 10c (release 1.0 alone at the time) printed `SIGNOFF PASS sabf: 29 passed`
+and every own check passed.
 
 Open for release 1.1 (ECO 1, `runs/09-eco1-lost-firings.rst`):
 - `make signoff` from a clean checkout with the ECO (run 11, below) printed `SIGNOFF PASS sabf` and
@@ -277,7 +286,7 @@ Known weaknesses, none of them a sign-off item:
 | tests | `stall`: back-pressure at a slow input (all five phases of a 5-cycle spacing), after the last word of a streaming firing and in the drain pass; both `reset_core` runs: a core reset 0 to 23 cycles after an upper-word write, a `STATUS` clear, a `LOST_FIRINGS` clear and a table read. On release 1.1's RTL the stall run fails on the assertion and both reset_core runs on 12 of 96 writes; on the mended RTL all 12 runs pass with `bench_firing_cycles` 1100 |
 | flow | `flow/eco2.mk`: both builds laid out anew with release 1.0's and the grade's stage scripts and settings, each with a settings folder that enables OpenSTA's preset and clear arcs (`flow/eco2/settings`, `flow/s133_eco2/settings`); `scan_mode`'s paths through those arcs are false (`flow/constraints/reset_arcs.sdc`) |
 | layouts of record | release 1.3: run eco2-c (`make eco2`, `build/eco2`), ECO check +0.284 / +0.063 ns, 62 min to the GDS on 7 threads; release 1.4: run s133-eco2-c (`make s133-eco2`, `build/s133_eco2`), ECO check +0.444 / +0.050 ns, 57 min; both with the stage scripts of `1cb38cc` |
-| sign-off | signoff-eco2-c: `signoff run signoff/sabf_eco2.toml -j 6 --record` at `1cb38cc`, `SIGNOFF PASS sabf_eco2: 31 passed; not applicable: rebuilt, levels, record`, about 54 min; signoff-s133-eco2-c: `signoff run signoff/sabf_133_eco2.toml -j 7 --record`, `SIGNOFF PASS sabf_133_eco2: 31 passed; not applicable: rebuilt, levels, record`, about 53 min; the two side by side; rows in `runs/signoff.csv` @RELEASE_ROWS@ |
+| sign-off | signoff-eco2-c: `signoff run signoff/sabf_eco2.toml -j 6 --record` at `1cb38cc`, `SIGNOFF PASS sabf_eco2: 31 passed; not applicable: rebuilt, levels, record`, about 54 min; signoff-s133-eco2-c: `signoff run signoff/sabf_133_eco2.toml -j 7 --record`, `SIGNOFF PASS sabf_133_eco2: 31 passed; not applicable: rebuilt, levels, record`, about 53 min; the two side by side; rows in `runs/signoff.csv` committed in `34c7057`; release runs: `signoff run signoff/sabf_eco2.toml -j 7 --release` and `signoff run signoff/sabf_133_eco2.toml -j 7 --release` at `34c7057`, side by side, `SIGNOFF PASS sabf_eco2: 32 passed` and `SIGNOFF PASS sabf_133_eco2: 32 passed` (not applicable: rebuilt, levels; main DRC rules, 590; `record` found all 20 figures within 2%), about 39 min each |
 | own checks | `make eco2-checks` and `make s133-eco2-checks`: four-state, line-memory accesses, scan shift (6,028 registers in 8 chains), idle power 10.5% and 10.3%, clock gating 98.6%, floorplan, reset legs (slow setup +0.895 and +0.521 ns, fast hold +0.415 and +0.385 ns): all pass |
 | views | `make eco2-views eco2-views-readback` and the same for `s133-eco2`: 550 port checks at each corner, no difference; LEFs byte for byte release 1.0's (`doc/integration.rst`) |
 | record | `runs/11-eco2-stop-and-reset.rst`, `runs/eco2_routed.png`, `runs/s133_eco2_routed.png` (`make eco2-picture s133-eco2-picture`) |
