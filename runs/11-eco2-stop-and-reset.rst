@@ -209,8 +209,20 @@ and both LEFs are byte for byte release 1.0's. The first read-back of release 1.
 0.05 ns in 20 output hold checks, because the build's settings enable the clear arcs and the timing
 model folded the reset legs into the clock-to-output arcs; the view scripts now leave the arcs out.
 
+Clean rebuild
+-------------
+
+A clean clone of ``34c7057`` with an empty ``build/`` rebuilt both layouts with ``make -j2 eco2
+s133-eco2`` at low priority beside the release runs, in 64 minutes. Every database from placement
+to final, the final netlists and the DEFs are byte for byte those of eco2-c and s133-eco2-c, and the
+ECO checks gave the same figures. The synthesis netlists differ only in the source paths of their
+attributes (the working checkout's ``build/`` is a link), and SPEF and GDS only in their dates.
+
 Not run or not checked
 ----------------------
+
+- ``make signoff`` was not run as one command from a clean checkout; the sign-off runs above were
+  started by hand on the working checkout's layouts, which the clean rebuild reproduces.
 
 - The stream-stop test depends on the RTL assertion and does not fail on a netlist.
 - A configuration reset during a write that a core reset also interrupts was not tested.

@@ -203,9 +203,13 @@ Open for the speed grade 133 (release 1.2, `doc/speed_grade_133.rst`, `runs/10-s
   the LEF is byte for byte release 1.0's and 1.1's) but not committed.
 
 Open for releases 1.3 and 1.4 (ECO 2, `runs/11-eco2-stop-and-reset.rst`):
-- `make signoff` (both releases with release 1.0's flow beside them) has not been run from a clean
-  checkout. The layouts of record were made by `make eco2` and `make s133-eco2` in this checkout,
-  the sign-off runs by `signoff run` by hand, with the same configurations.
+- `make signoff` (both releases with release 1.0's flow beside them) has not been run as one command
+  from a clean checkout. The layouts of record were made by `make eco2` and `make s133-eco2` in the
+  working checkout and the sign-off runs started by hand with the same configurations. A clean clone
+  of `34c7057` with an empty `build/` then rebuilt both layouts (`make -j2 eco2 s133-eco2`, 64 min
+  beside the release runs): every database from placement to final, the final netlists and DEFs
+  came out byte for byte the same; the synthesis netlists differ only in their source-path
+  attributes, and SPEF and GDS only in their dates.
 - The stream-stop test fails through the RTL assertion `stop_on_backpressure`; the port checks show
   no difference, so the test cannot fail on a netlist.
 - A `STATUS` or `LOST_FIRINGS` clear that a core reset interrupts 0 to 3 cycles after its `cfg_clk`
