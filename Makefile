@@ -10,6 +10,7 @@ include flow/views.mk
 include flow/eco1.mk
 include flow/s133.mk
 include flow/eco2.mk
+include flow/eco3.mk
 
 .PHONY: all cases cases-check check-model bench function early check-floorplan four-state line-memory-accesses scan-shift idle-power idle-power-split clock-gating clock-latency domain-crossings reset-arcs signoff picture routed-picture ci clean
 
@@ -107,13 +108,17 @@ reset-arcs: | $(RESET_ARCS_DB)
 	exit $$status
 
 # SIGN-OFF
-# Rebuilds releases 1.3 and 1.4 from the sources and signs off each with its own configuration
+# Rebuilds releases 1.5 and 1.6 from the sources and signs off each with its own configuration
 # (--record writes its figures to runs/signoff.csv), followed by the project's own checks. Both
 # flows run on 7 threads, and release 1.0's flow (8), whose final database is the start of both
 # footprint checks, beside them. The two sign-offs then run side by side with 5 jobs each. Every
 # step runs, and the target fails if any of them failed.
-.PHONY: sabf-signoff signoff-1.0-1.2
+.PHONY: sabf-signoff signoff-1.0-1.2 signoff-1.3-1.4
 signoff:
+	$(MAKE) --no-print-directory -k -j3 gds eco3-signoff s133-eco3-signoff SIGNOFF_CORES=5
+
+# Releases 1.3 and 1.4 as they were signed off (their own checks also ran at commit bb72087).
+signoff-1.3-1.4:
 	$(MAKE) --no-print-directory -k -j3 gds eco2-signoff s133-eco2-signoff SIGNOFF_CORES=5
 
 # Releases 1.0, 1.1 and 1.2 as they were signed off. Release 1.0's flow (8 threads) and the grade's
@@ -143,8 +148,9 @@ routed-picture: $(FLOW_DIR)/final/sabf.gds
 	$(KLAYOUT_PYTHON) flow/routed_picture.py $< runs/routed.png
 
 # CONTINUOUS INTEGRATION
-ci: check-model cases-check four-state line-memory-accesses function eco2-bench place early check-floorplan s133-early
-	@echo "ci: 10 passed, 0 failed"
+ci: check-model cases-check four-state line-memory-accesses function eco3-bench eco3-output-stage-coverage place early \
+		check-floorplan s133-early
+	@echo "ci: 11 passed, 0 failed"
 
 clean:
 	rm -rf build/*

@@ -50,10 +50,12 @@ Findings
      - high
      - With the output register behind the block enable, a word was taken twice after a stall or the
        enable never rose.
-     - Output register and skid buffer have their own enable; in a pass that streams the block enable
-       waits while the output register holds a word and ``line_tready`` is low.
+     - The output register has its own enable; in a pass that streams the block enable waits while
+       the output register holds a word and ``line_tready`` is low, so each word finds it empty.
      - stall (random ``line_tready``, each word once and in order; stalls at a slow input and in the
-       drain pass; RTL assertion on the stop latency)
+       drain pass; RTL assertions on the stop latency and on each word finding the output register
+       empty); every line and branch of the output stage reached over all runs
+       (``make eco3-output-stage-coverage``)
    * - R6
      - medium
      - A configuration reset cleared ``run`` and ``N_ECHO`` inside the core's setup window; a core reset

@@ -184,13 +184,14 @@ Array
 Block enable
     One register, set when the next step can run: its sample word is in the echo buffer (or the step
     is input-free) and, in a pass that streams (a firing or the drain pass), ``line_tready`` is high
-    or the output register is empty. It enables every datapath register. The output stage holds two
-    words (the output register and a skid register), and ``line_tready`` reaches the enable register
-    through logic. With a word held the lanes therefore stop on the second edge after ``line_tready``
-    falls, and the skid register takes the word of a step already under way. A pass whose output
-    register is empty runs until it offers a word, because a sink may wait for ``line_tvalid`` before
-    it raises ``line_tready``. Input capture, the output stage, the pair-table loader and the register
-    port do not wait for the enable.
+    or the output register is empty. It enables every datapath register. The output stage is one
+    register (the output register), and ``line_tready`` reaches the enable register through logic. A
+    step loads its word in an enabled cycle that follows a cycle without a load, and the enable was
+    set in that cycle with the output register empty or its word taken, so each word finds the output
+    register empty. With a word held the lanes stop on the second edge after ``line_tready`` falls.
+    A pass whose output register is empty runs until it offers a word, because a sink may wait for
+    ``line_tvalid`` before it raises ``line_tready``. Input capture, the output stage, the pair-table
+    loader and the register port do not wait for the enable.
 
 Cut firing
     A firing is cut when a header stands in the echo buffer where a sample word is due (a short echo,

@@ -23,9 +23,11 @@ $(ECO2_SRC)/patched.ok: build/eco2/hash/sources.sha
 	touch $@
 
 # LAYOUT RUN
+# A build laid out anew from a patched copy of the sources (flow/eco3.mk uses it too).
 # $(1) target prefix, $(2) build folder, $(3) ORFS design configuration, $(4) settings folder,
 # $(5) thread count, $(6) functional SDC of the ECO check, $(7) the grade's settings and constraints,
-# $(8) design description, $(9) sign-off configuration.
+# $(8) design description, $(9) sign-off configuration, $(10) patched copy of the sources,
+# $(11) own checks of the release beyond those of release 1.3 (commands that set status=1 on failure).
 define eco2_layout
 $(1)_DIR := $(2)
 $(1)_HASH := $(2)/hash
@@ -72,9 +74,9 @@ $(2)/hash/eco_check.sha: $(2)/hash/eco.sha
 $(2)/hash/final.sha: $(2)/hash/eco_check.sha
 
 # The synthesis hash reads the patched RTL, which exists once the copy is made.
-$(2)/hash/synth.sha: FORCE | $$(ECO2_SRC)/patched.ok
+$(2)/hash/synth.sha: FORCE | $(10)/patched.ok
 	@mkdir -p $(2)/hash
-	@set -o pipefail; { cat $$($(1)_INPUTS_synth) $$(sort $$(wildcard $$(ECO2_SRC)/rtl/*.sv)); } | sha256sum > $$@.new
+	@set -o pipefail; { cat $$($(1)_INPUTS_synth) $$(sort $$(wildcard $(10)/rtl/*.sv)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) synth: inputs changed"; fi
 
 $(2)/hash/%.sha: FORCE
@@ -85,7 +87,7 @@ $(2)/hash/%.sha: FORCE
 $(2)/synth/sabf.v: $(2)/hash/synth.sha
 	@mkdir -p $(2)/logs $(2)/reports $(2)/synth
 	rm -f $$($(1)_ORFS_RESULTS)/1_*
-	$$($(1)_TIME) "synth %e s" $$($(1)_ORFS) VERILOG_FILES="$$(sort $$(wildcard $$(ECO2_SRC)/rtl/*.sv))" synth \
+	$$($(1)_TIME) "synth %e s" $$($(1)_ORFS) VERILOG_FILES="$$(sort $$(wildcard $(10)/rtl/*.sv))" synth \
 		> $(2)/logs/synth.log 2>&1 || { tail -20 $(2)/logs/synth.log; exit 1; }
 	cp $$($(1)_ORFS_REPORTS)/synth_stat.txt $(2)/reports/synth_stat.txt
 	cp $$($(1)_ORFS_RESULTS)/1_synth.odb $(2)/synth.odb
@@ -152,7 +154,7 @@ $(1)-classes: | $(2)/$$(CLASS_STAGE).odb
 # OWN CHECKS AND SIGN-OFF
 # Every step runs, and the target fails if any of them failed.
 .PHONY: $(1)-checks $(1)-signoff
-$(1)-checks: eco2-sources
+$(1)-checks: $(10)/patched.ok
 	status=0; \
 	DESIGN_JSON=$(strip $(8)) FOUR_STATE_WORK=$(2)/checks/four_state scripts/four_state.sh || status=1; \
 	$$(PYTHON) scripts/line_memory_accesses.py --design $(strip $(8)) --work $(2)/checks/line_memory_accesses || status=1; \
@@ -161,6 +163,7 @@ $(1)-checks: eco2-sources
 	$$(MAKE) --no-print-directory clock-gating GATING_DB=$(2)/final/sabf.odb || status=1; \
 	$$($(1)_STAGE) PLACED_DB=$(2)/final/sabf.odb $$(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$$(MAKE) --no-print-directory $(1)-reset-arcs || status=1; \
+	$(11) \
 	exit $$$$status
 
 # The changes that a reset causes through clear pins, timed on the final database.
@@ -174,6 +177,15 @@ $(1)-signoff: $(1) | $$(FLOW_DIR)/final/sabf.odb
 	$$(SIGNOFF) run $(strip $(9)) -j $$(SIGNOFF_CORES) --record --out build/signoff/$(notdir $(basename $(strip $(9)))) || status=1; \
 	$$(MAKE) --no-print-directory $(1)-checks || status=1; \
 	exit $$$$status
+
+# Clock latency by sink group, at the clock tree stage (placement parasitics) and on the final
+# database (its SPEF files).
+.PHONY: $(1)-clock-latency
+$(1)-clock-latency: | $(2)/cts.odb $(2)/final/sabf.odb
+	$$($(1)_STAGE) CLOCK_DB=$(2)/cts.odb CLOCK_REPORT=$(2)/reports/cts_clock_latency.txt \
+		$$(FLOW_OPENROAD) scripts/clock_latency.tcl
+	$$($(1)_STAGE) CLOCK_DB=$(2)/final/sabf.odb CLOCK_SPEF_PREFIX=$(2)/final/sabf \
+		CLOCK_REPORT=$(2)/reports/final_clock_latency.txt $$(FLOW_OPENROAD) scripts/clock_latency.tcl
 
 # HAND-OFF VIEWS
 .PHONY: $(1)-views $(1)-views-readback $(1)-picture $(1)-domain-crossings
@@ -207,7 +219,8 @@ eco2-line-memory-accesses: eco2-sources
 # RELEASE 1.3 AND RELEASE 1.4
 $(eval $(call eco2_layout,eco2,build/eco2,flow/config.mk,flow/eco2/settings,7,flow/constraints/sabf_func.sdc,\
 	flow/constraints/sabf_eco2.sdc flow/constraints/reset_arcs.sdc,\
-	eco/sabf_eco2.json,signoff/sabf_eco2.toml))
+	eco/sabf_eco2.json,signoff/sabf_eco2.toml,$(ECO2_SRC)))
 $(eval $(call eco2_layout,s133-eco2,build/s133_eco2,flow/s133/config.mk,flow/s133_eco2/settings,7,\
 	flow/constraints/sabf_133_func.sdc flow/constraints/sabf_133_interfaces.sdc,\
-	$(S133_CONSTRAINTS) flow/constraints/sabf_133_eco2.sdc flow/constraints/reset_arcs.sdc $(wildcard flow/s133/settings/*.tcl),flow/s133_eco2/sabf_133_eco2.json,signoff/sabf_133_eco2.toml))
+	$(S133_CONSTRAINTS) flow/constraints/sabf_133_eco2.sdc flow/constraints/reset_arcs.sdc $(wildcard flow/s133/settings/*.tcl),flow/s133_eco2/sabf_133_eco2.json,signoff/sabf_133_eco2.toml,\
+	$(ECO2_SRC)))

@@ -138,6 +138,13 @@ set clk_samples [concat {*}[lmap group {"clk ungated registers" "clk gated regis
 lassign [statistics $clk_samples] slow_low slow_high - fast_low fast_high
 lappend group_lines "" [format "clk registers and SRAMs: spread %.3f ns at slow, %.3f ns at fast" \
     [expr {$slow_high - $slow_low}] [expr {$fast_high - $fast_low}]]
+# The speed grade clocks its SRAMs early on purpose (flow/s133), so the registers' spread is given apart.
+set register_samples [concat {*}[lmap group {"clk ungated registers" "clk gated registers"} {
+    expr {[dict exists $groups $group] ? [dict get $groups $group] : {}}
+}]]
+lassign [statistics $register_samples] slow_low slow_high - fast_low fast_high
+lappend group_lines [format "clk registers: spread %.3f ns at slow, %.3f ns at fast" \
+    [expr {$slow_high - $slow_low}] [expr {$fast_high - $fast_low}]]
 
 set gate_rows {}
 dict for {key samples} $gate_copies {
@@ -151,6 +158,9 @@ foreach row $gate_rows {
 }
 
 set report $build_dir/reports/clock_latency.txt
+if {[info exists ::env(CLOCK_REPORT)]} {
+    set report $::env(CLOCK_REPORT)
+}
 set out [open $report w]
 puts $out "clock latency (ns), late arrivals at slow, early arrivals at fast, [file tail $::env(CLOCK_DB)]"
 puts $out [join $group_lines "\n"]
