@@ -53,6 +53,24 @@ sabf_133_eco2,setup_slack_ns,0.444488
 sabf_133_eco2,synth_cells,39619
 sabf_133_eco2,timed_endpoints,32699
 sabf_133_eco2,wire_length_um,2.62724e+06
+sabf_133_eco3,bench_firing_cycles,1100
+sabf_133_eco3,bench_full_end_ns,367342
+sabf_133_eco3,bench_full_start_ns,103342
+sabf_133_eco3,bench_idle_end_ns,405664
+sabf_133_eco3,bench_idle_start_ns,368164
+sabf_133_eco3,cell_area_um2,727841
+sabf_133_eco3,core_area_um2,3.00071e+06
+sabf_133_eco3,die_area_um2,3.0778e+06
+sabf_133_eco3,excepted_endpoints,610
+sabf_133_eco3,exceptions,14
+sabf_133_eco3,hold_slack_ns,0.05194
+sabf_133_eco3,max_delays_ns,57.5
+sabf_133_eco3,period_ns,7.5
+sabf_133_eco3,power_mw,91.9499
+sabf_133_eco3,setup_slack_ns,0.26419
+sabf_133_eco3,synth_cells,39169
+sabf_133_eco3,timed_endpoints,31913
+sabf_133_eco3,wire_length_um,2.60002e+06
 sabf_eco1,bench_firing_cycles,1100
 sabf_eco1,bench_full_end_ns,408191
 sabf_eco1,bench_full_start_ns,114834
@@ -89,3 +107,21 @@ sabf_eco2,setup_slack_ns,0.284088
 sabf_eco2,synth_cells,39619
 sabf_eco2,timed_endpoints,32691
 sabf_eco2,wire_length_um,2.56843e+06
+sabf_eco3,bench_firing_cycles,1100
+sabf_eco3,bench_full_end_ns,408191
+sabf_eco3,bench_full_start_ns,114834
+sabf_eco3,bench_idle_end_ns,450774
+sabf_eco3,bench_idle_start_ns,409104
+sabf_eco3,cell_area_um2,712624
+sabf_eco3,core_area_um2,3.00071e+06
+sabf_eco3,die_area_um2,3.0778e+06
+sabf_eco3,excepted_endpoints,600
+sabf_eco3,exceptions,14
+sabf_eco3,hold_slack_ns,0.046946
+sabf_eco3,max_delays_ns,58.333
+sabf_eco3,period_ns,8.333
+sabf_eco3,power_mw,81.5011
+sabf_eco3,setup_slack_ns,0.316821
+sabf_eco3,synth_cells,39169
+sabf_eco3,timed_endpoints,31891
+sabf_eco3,wire_length_um,2.5559e+06
