@@ -356,3 +356,40 @@ paths                      release 1.3            release 1.4
 At the fast corner the chip must keep its ``cfg_clk`` pin no more than 0.15 ns later and no more than
 0.10 ns earlier than its ``clk`` pin for release 1.3, and no more than 0.11 ns either way for release
 1.4.
+
+Releases 1.5 and 1.6
+--------------------
+
+Releases 1.5 (120 MHz) and 1.6 (the speed grade 133) carry the function of releases 1.3 and 1.4 with
+the output stage reduced to its output register (:doc:`spec`, Block enable), laid out anew with the
+settings of releases 1.3 and 1.4. The port behaviour is that of releases 1.3 and 1.4, cycle for
+cycle. Both keep release 1.0's pins, their order and the outline, and their LEFs are byte for byte
+release 1.0's. Their views were written by ``make eco3-views`` and ``make s133-eco3-views`` from runs
+eco3 and s133-eco3 and read back with no difference (550 port checks at each corner).
+
+==================  =========================  =========================
+insertion (ns)      release 1.5                release 1.6
+==================  =========================  =========================
+``clk`` slow        2.196 to 2.462             1.722 to 2.496
+``clk`` fast        0.939 to 1.046             0.740 to 1.054
+``cfg_clk`` slow    2.294 to 2.452             2.377 to 2.663
+``cfg_clk`` fast    0.915 to 0.998             0.952 to 1.083
+==================  =========================  =========================
+
+The earliest ``clk`` insertion of release 1.6 is that of its SRAMs, which the grade clocks early on
+purpose. As for releases 1.3 and 1.4, the Liberty views leave the reset legs through clear pins out;
+inside the block the worst such leg to a port has +1.813 ns at slow in release 1.5 and +1.354 ns in
+release 1.6 (``make eco3-reset-arcs``, ``make s133-eco3-reset-arcs``). The paths between the
+domains, reset legs included (``make eco3-domain-crossings``, ``make s133-eco3-domain-crossings``):
+
+=========================  =====================  =====================
+paths                      release 1.5            release 1.6
+                           setup slow, hold fast  setup slow, hold fast
+=========================  =====================  =====================
+``clk`` to ``cfg_clk``     2.42, 0.15 ns          2.84, 0.07 ns
+``cfg_clk`` to ``clk``     1.88, 0.07 ns          1.49, 0.13 ns
+=========================  =====================  =====================
+
+At the fast corner the chip must keep its ``cfg_clk`` pin no more than 0.15 ns later and no more than
+0.07 ns earlier than its ``clk`` pin for release 1.5, and no more than 0.07 ns later and no more than
+0.13 ns earlier for release 1.6.

@@ -235,3 +235,25 @@ standard-cell power, idle                      4.968 mW             5.504 mW
 idle over full load                at most     10.5%                10.3%
                                    18%
 =================================  ==========  ===================  ===================
+
+Releases 1.5 and 1.6
+--------------------
+
+Releases 1.5 and 1.6 are new layouts of the logic of releases 1.3 and 1.4 without the output
+stage's skid register (148 registers fewer, 5,880). ``make eco3-checks`` and ``make s133-eco3-checks``
+measured them on the final databases of runs eco3 and s133-eco3:
+
+=================================  ==========  ===================  ===================
+figure                             limit       release 1.5          release 1.6
+                                               (120 MHz)            (133.33 MHz)
+=================================  ==========  ===================  ===================
+registers behind clock gates       at least    98.6% (5,796 of      98.6% (5,796 of
+                                   85%         5,880)               5,880)
+standard-cell power, full load                 46.026 mW            52.457 mW
+standard-cell power, idle                      4.757 mW             5.215 mW
+idle over full load                at most     10.3%                9.9%
+                                   18%
+=================================  ==========  ===================  ===================
+
+Sign-off's power check gives 81.50 mW and 91.95 mW in all at typical over the full window (signoff-eco3,
+signoff-s133-eco3).

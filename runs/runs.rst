@@ -550,3 +550,43 @@ stage.
      - 0 (deck, main rules)
      - as s133-eco2-c
      - 11-eco2-stop-and-reset.rst
+   * - eco3
+     - 6
+     - ECO check of release 1.5
+     - +0.317
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     -
+     - 12-eco3-output-register.rst
+   * - s133-eco3
+     - 6
+     - ECO check of release 1.6
+     - +0.264
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     -
+     - 12-eco3-output-register.rst
+   * - signoff-eco3
+     - 6
+     - sign-off of eco3: SIGNOFF PASS sabf_eco3, 31 passed
+     - +0.317
+     - 0.00
+     - +0.047
+     - 0
+     - 0 (deck, 862 rules)
+     - 712,624 (cells)
+     - 12-eco3-output-register.rst
+   * - signoff-s133-eco3
+     - 6
+     - sign-off of s133-eco3: SIGNOFF PASS sabf_133_eco3, 31 passed
+     - +0.264
+     - 0.00
+     - +0.052
+     - 0
+     - 0 (deck, 862 rules)
+     - 727,841 (cells)
+     - 12-eco3-output-register.rst
