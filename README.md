@@ -53,6 +53,22 @@ applicable: rebuilt, levels`.
 
 ![Release 1.3, run eco2-c: Metal2 blue, Metal3 red, Metal4 green, Metal5 orange](runs/eco2_routed.png)
 
+Releases 1.5 (120 MHz) and 1.6 (speed grade 133) carry ECO 3 on release 1.3's sources
+(`runs/12-eco3-output-register.rst`): the output stage is its output register alone, since after
+ECO 2 every word finds that register empty and the skid register behind it was never loaded (148
+registers fewer, 5,880). The port behaviour is cycle for cycle that of releases 1.3 and 1.4, and an
+own check (`make eco3-output-stage-coverage`) that fails on release 1.3's RTL now requires every line
+and branch of the output stage to be reached. Both were laid out anew inside release 1.0's pins and
+outline with the settings of releases 1.3 and 1.4 (runs eco3 and s133-eco3, stage scripts of
+`9be62ca`), and their LEFs are byte for byte 1.0's. `signoff run signoff/sabf_eco3.toml --record`
+printed `SIGNOFF PASS sabf_eco3: 31 passed; not applicable: rebuilt, levels, record` (setup +0.317 ns
+at slow, hold +0.047 ns at fast) and `signoff run signoff/sabf_133_eco3.toml --record` printed
+`SIGNOFF PASS sabf_133_eco3: 31 passed; not applicable: rebuilt, levels, record` (+0.264 / +0.052
+ns); every own check passed on both, the reset legs included. Their `--release` runs have not
+been run yet, so releases 1.5 and 1.6 are not yet signed off.
+
+![Release 1.5, run eco3: Metal2 blue, Metal3 red, Metal4 green, Metal5 orange](runs/eco3_routed.png)
+
 ## RTL freeze
 
 The RTL is frozen at commit `d1682bd`, the last commit that changed `rtl/`. Later RTL changes need a
@@ -81,7 +97,9 @@ run s133-e, made with the stage scripts of `c3f2352`, and from the `--record` si
 `signoff/sabf_133.toml` on it (signoff-s133-e, `runs/10-speed-grade-133.rst`), and release 1.2's
 release run on the same layout passed. Rows of releases 1.3 and 1.4 come from runs eco2-c and
 s133-eco2-c, made with the stage scripts of `1cb38cc`, their `--record` sign-off runs and their own
-checks (`runs/11-eco2-stop-and-reset.rst`).
+checks (`runs/11-eco2-stop-and-reset.rst`). Rows of releases 1.5 and 1.6 come from runs eco3 and
+s133-eco3, made with the stage scripts of `9be62ca`, their `--record` sign-off runs, their own checks
+and `make eco3-clock-latency` and `make s133-eco3-clock-latency` (`runs/12-eco3-output-register.rst`).
 
 | target | requirement | measured | run | status | grade, release |
 |---|---|---|---|---|---|
@@ -136,6 +154,19 @@ checks (`runs/11-eco2-stop-and-reset.rst`).
 | reset legs (release 1.4) | as for 1.3 | 3,321 endpoints: slow setup +0.521, slow hold +1.095, fast setup +2.692, fast hold +0.385 ns | s133-eco2-c, `make s133-eco2-reset-arcs` | met | 133, 1.4 |
 | footprint, electrical, DRC, LVS, IR (release 1.4) | as for 1.3 | 0 changes against 1.0's final database, LEF byte for byte 1.0's; clock pin slew 102.09 ps; no pin over a limit; no DRC marker (862 rules); LVS 145,275 instances; IR 0.109% | signoff-s133-eco2-c | met | 133, 1.4 |
 | clock gating, idle power, scan (release 1.4) | as for 1.3 | 98.6% (5,943 of 6,028); 10.3% (5.504 of 53.440 mW at 133.33 MHz); 8 chains through 6,028 flops | s133-eco2-c, `make s133-eco2-checks` | met | 133, 1.4 |
+| output stage (ECO 3) | every cell serves the function | skid register removed (148 registers); every line and branch of the output stage reached over the 12 bench runs (13 of 13 points; 19 of 22 on release 1.3's RTL); all 12 run logs equal release 1.3's but for paths and wall time | `make eco3-output-stage-coverage` (CI), `make eco3-bench` | met | 120 and 133, 1.5 and 1.6 |
+| core clock, setup (release 1.5) | 120 MHz at slow with OCV | WNS +0.317 ns at slow; every corner and mode met | signoff-eco3, slack | met | 120, 1.5 |
+| hold (release 1.5) | met at slow and fast | WNS +0.047 ns at fast | signoff-eco3, slack | met | 120, 1.5 |
+| reset legs (release 1.5) | each change a reset causes is a timed path | 3,151 endpoints: slow setup +0.628, slow hold +1.314, fast setup +3.384, fast hold +0.519 ns | eco3, `make eco3-reset-arcs` | met | 120, 1.5 |
+| clock skew (release 1.5) | aim 0.20 ns at slow, 0.08 ns at fast (`doc/floorplan.rst`) | `clk` registers and SRAMs: 0.276 / 0.116 ns at the clock tree stage, 0.279 / 0.102 ns final | eco3, `make eco3-clock-latency` | missed | 120, 1.5 |
+| footprint, electrical, DRC, LVS, IR (release 1.5) | pins, order and outline of release 1.0; limits as above | 0 changes against 1.0's final database, LEF byte for byte 1.0's; clock pin slew 102.09 ps; no pin over a limit; no DRC marker (862 rules); LVS 11 of 11; IR 0.095% | signoff-eco3 | met | 120, 1.5 |
+| clock gating, idle power, scan (release 1.5) | at least 85%, at most 18%, full scan | 98.6% (5,796 of 5,880); 10.3% (4.757 of 46.026 mW); 8 chains through 5,880 flops | eco3, `make eco3-checks` | met | 120, 1.5 |
+| core clock, setup (release 1.6) | 133.33 MHz at slow with OCV | WNS +0.264 ns at slow; every corner and mode met | signoff-s133-eco3, slack | met | 133, 1.6 |
+| hold (release 1.6) | met at slow and fast | WNS +0.052 ns at fast | signoff-s133-eco3, slack | met | 133, 1.6 |
+| reset legs (release 1.6) | as for 1.5 | 3,157 endpoints: slow setup +0.692, slow hold +1.252, fast setup +2.613, fast hold +0.491 ns | s133-eco3, `make s133-eco3-reset-arcs` | met | 133, 1.6 |
+| clock skew (release 1.6) | as for 1.5 | `clk` registers: 0.361 / 0.159 ns at the clock tree stage, 0.350 / 0.123 ns final; the SRAMs apart, clocked early on purpose (2.015 to 2.203 ns at slow against 2.479 to 2.829 ns for the registers, final) | s133-eco3, `make s133-eco3-clock-latency` | missed | 133, 1.6 |
+| footprint, electrical, DRC, LVS, IR (release 1.6) | as for 1.5 | 0 changes against 1.0's final database, LEF byte for byte 1.0's; clock pin slew 88.98 ps; no pin over a limit; no DRC marker (862 rules); LVS 11 of 11; IR 0.096% | signoff-s133-eco3 | met | 133, 1.6 |
+| clock gating, idle power, scan (release 1.6) | as for 1.5 | 98.6% (5,796 of 5,880); 9.9% (5.215 of 52.457 mW at 133.33 MHz); 8 chains through 5,880 flops | s133-eco3, `make s133-eco3-checks` | met | 133, 1.6 |
 
 ## Closed and open
 
@@ -153,7 +184,9 @@ The speed grade 133's layout (run s133-e) passed its `--record` sign-off run and
 and its views are read back with no difference. ECO 2 (releases 1.3 and 1.4) mends the stream stop
 and the table-write response with a test for each that fails on release 1.1's RTL, times the reset
 legs through clear pins in the flow and in an own check, and both new layouts passed their sign-off
-runs and every own check. `signoff/pending` is empty.
+runs and every own check. ECO 3 (releases 1.5 and 1.6) removes the output stage's unused skid
+register, with a coverage check that fails on release 1.3's RTL, and both new layouts passed their
+sign-off runs and every own check. `signoff/pending` is empty.
 
 Open for release 1.0: its reset legs through clear pins were never timed, and 518 of them miss
 (below, releases 1.3 and 1.4); release 1.0 keeps them, as it keeps its layout. The clean-checkout
@@ -221,12 +254,26 @@ Open for releases 1.3 and 1.4 (ECO 2, `runs/11-eco2-stop-and-reset.rst`):
   final database, rebuilt here, 518 endpoints miss by up to 1.564 ns at slow (`make reset-arcs`).
   Releases 1.1 and 1.2 were not measured.
 
+Open for releases 1.5 and 1.6 (ECO 3, `runs/12-eco3-output-register.rst`):
+- `make signoff` (both releases with release 1.0's flow beside them) has not been run as one command
+  from a clean checkout, and no clean clone has rebuilt these layouts yet. The layouts of record
+  were made by `make eco3` and `make s133-eco3` in the working checkout, and the sign-offs by
+  `make eco3-signoff` and `make s133-eco3-signoff`.
+- The `clk` skew aim of `doc/floorplan.rst` (0.20 ns at slow, 0.08 ns at fast) is missed: 0.279 /
+  0.102 ns on release 1.5's final database, 0.350 / 0.123 ns over the registers of release 1.6 (its
+  SRAMs clocked early on purpose). No attempt was made to meet it.
+- The items listed for releases 1.3 and 1.4 from the stream-stop test on stay as they are.
+
 Known weaknesses, none of them a sign-off item:
 - Mutant #103 (line-memory enable stuck at 1) still survives the sign-off mutant check: it changes
   only the macros' pins, and a bench must not reach inside the design. `make line-memory-accesses`
   counts the accesses per firing at the macro pins against the specification and fails on it; it
   is planted as a `[[fault]]` in `signoff/sabf.toml`, which the `faults` check passes.
-- The clock skew target of 0.20 ns at slow (`doc/floorplan.rst`) is not met: 0.282 ns on cts-10.
+- The clock skew aim of 0.20 ns at slow and 0.08 ns at fast (`doc/floorplan.rst`) is not met by any
+  build: release 1.0 0.282 / 0.125 ns on cts-10, release 1.5 0.279 / 0.102 ns and release 1.6 (its
+  registers) 0.350 / 0.123 ns on their final databases. Releases 1.3 and 1.4 were not measured with
+  `make clock-latency`; their views' `clk` insertion spans 0.319 ns and 0.143 ns at slow and fast for
+  release 1.3.
 - The lane 5 and lane 2 sums straddle two line-memory macros (review finding P1). Both meet timing
   with margin (lane 5 +1.53 ns at slow in the ECO check of run 10b); a bit map with two whole lanes in each macro would remove the straddles and needs an
   RTL change.
@@ -294,19 +341,35 @@ Known weaknesses, none of them a sign-off item:
 | own checks | `make eco2-checks` and `make s133-eco2-checks`: four-state, line-memory accesses, scan shift (6,028 registers in 8 chains), idle power 10.5% and 10.3%, clock gating 98.6%, floorplan, reset legs (slow setup +0.895 and +0.521 ns, fast hold +0.415 and +0.385 ns): all pass |
 | views | `make eco2-views eco2-views-readback` and the same for `s133-eco2`: 550 port checks at each corner, no difference; LEFs byte for byte release 1.0's (`doc/integration.rst`) |
 | record | `runs/11-eco2-stop-and-reset.rst`, `runs/eco2_routed.png`, `runs/s133_eco2_routed.png` (`make eco2-picture s133-eco2-picture`) |
+| rebuild | `make signoff-1.3-1.4` (at `bb72087` this was `make signoff`); ECO 2's patches stay in ECO 3's patched copy |
+
+## Releases 1.5 and 1.6 (ECO 3)
+
+| item | value |
+|---|---|
+| change | the output stage is its output register alone: the skid register, its multiplexer and `skid_valid` removed, `push_into_empty` asserts that each word finds the output register empty (`doc/spec.rst`, Block enable); 5,880 registers |
+| sources | `eco/output_register_rtl.patch` and `eco/output_register_bench.patch` (a comment) on release 1.3's patched copy (`make eco3-sources`, `build/eco3/src`) |
+| tests | `make eco3-bench`: all 12 runs pass with `bench_firing_cycles` 1100, logs equal to release 1.3's but for paths and wall time; `make eco3-output-stage-coverage` (`scripts/unit_coverage.py`): 13 of 13 line and branch points of the output stage, 19 of 22 on release 1.3's RTL (fails); planted as the fault `output_register_mend_missing` in both sign-off configurations |
+| flow | `flow/eco3.mk` with the layout template of `flow/eco2.mk` and the settings folders of releases 1.3 and 1.4 |
+| layouts of record | release 1.5: run eco3 (`make eco3`, `build/eco3`), ECO check +0.317 / +0.047 ns, 60 min to the GDS on 7 threads; release 1.6: run s133-eco3 (`make s133-eco3`, `build/s133_eco3`), ECO check +0.264 / +0.052 ns, 59 min; both with the stage scripts of `9be62ca` |
+| sign-off | signoff-eco3: `signoff run signoff/sabf_eco3.toml -j 6 --record` at `9be62ca`, `SIGNOFF PASS sabf_eco3: 31 passed; not applicable: rebuilt, levels, record`; signoff-s133-eco3: `signoff run signoff/sabf_133_eco3.toml -j 6 --record`, `SIGNOFF PASS sabf_133_eco3: 31 passed; not applicable: rebuilt, levels, record`; side by side, about 50 min each; rows in `runs/signoff.csv` committed in `2f961cb`; the `--release` runs have not been run yet |
+| own checks | `make eco3-checks` and `make s133-eco3-checks`: four-state, line-memory accesses, scan shift (5,880 registers in 8 chains), idle power 10.3% and 9.9%, clock gating 98.6%, floorplan, reset legs (slow setup +0.628 and +0.692 ns, fast hold +0.519 and +0.491 ns), output stage coverage: all pass |
+| clock skew | `make eco3-clock-latency`, `make s133-eco3-clock-latency`: 0.279 / 0.102 ns and 0.350 / 0.123 ns (registers) at slow / fast on the final databases; aim missed (above) |
+| views | `make eco3-views-readback` and `make s133-eco3-views-readback`: 550 port checks at each corner, no difference; LEFs byte for byte release 1.0's (`doc/integration.rst`) |
+| record | `runs/12-eco3-output-register.rst`, `runs/eco3_routed.png`, `runs/s133_eco3_routed.png` (`make eco3-picture s133-eco3-picture`) |
 
 ## Layout
 
 | path | what |
 |---|---|
 | `doc/` | specification, interface, floorplan, integration notes, power report, design review, ECO 1 plan |
-| `eco/` | ECO 1 (`lost_firings_*`) and ECO 2 (`stop_and_reset_*`): patches to the RTL, model and bench, and the patched copies' design descriptions |
+| `eco/` | ECO 1 (`lost_firings_*`), ECO 2 (`stop_and_reset_*`) and ECO 3 (`output_register_*`): patches to the RTL, model and bench, and the patched copies' design descriptions |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact Python model and the vector generator |
 | `tb/`, `tests/cases/` | self-checking bench and the model's vectors |
-| `flow/` | synthesis configuration, constraints, OpenROAD stages, hand-off views; `flow/s133/` the speed grade's configuration, design description and settings; `flow/eco2.mk`, `flow/eco2/` and `flow/s133_eco2/` the builds of releases 1.3 and 1.4 |
-| `scripts/` | the project's own checks: floorplan and scan targets, four-state, line-memory accesses, scan shift, idle power, clock gating, clock latency, domain crossings, reset legs through clear pins, views read-back |
-| `signoff/` | sign-off configurations (release 1.0, ECO 1 with the generated frozen list, speed grade 133, releases 1.3 and 1.4), the locked limits of the base grade and the speed grade, and the pending list |
+| `flow/` | synthesis configuration, constraints, OpenROAD stages, hand-off views; `flow/s133/` the speed grade's configuration, design description and settings; `flow/eco2.mk`, `flow/eco2/` and `flow/s133_eco2/` the builds of releases 1.3 and 1.4 (whose settings releases 1.5 and 1.6 use), `flow/eco3.mk` the builds of releases 1.5 and 1.6 |
+| `scripts/` | the project's own checks: floorplan and scan targets, four-state, line-memory accesses, scan shift, idle power, clock gating, clock latency, domain crossings, reset legs through clear pins, views read-back, coverage of named modules |
+| `signoff/` | sign-off configurations (release 1.0, ECO 1 with the generated frozen list, speed grade 133, releases 1.3 to 1.6), the locked limits of the base grade and the speed grade, and the pending list |
 | `tests/` | own checks' benches (four-state, line-memory accesses, scan shift, power windows) and the planted fault |
 | `runs/` | run table, run records, layout and congestion pictures |
 
@@ -324,22 +387,26 @@ an illegal macro or an unconnected supply), runs `signoff run --early` on the pl
 checks the floorplan and scan targets. For the speed grade 133 it synthesizes the patched sources at
 7.5 ns, builds the grade's floorplan and runs `signoff run signoff/sabf_133.toml --early` on it
 (`make s133-early`, about 2 minutes), so that the grade's constraints are checked at every landing.
-It also runs the bench of releases 1.3 and 1.4 on the patched copy (`make eco2-bench`). It took 16 minutes (985 s) on a clean checkout of `48c926e` with an empty HOME,
+It also runs the bench of releases 1.5 and 1.6 on the patched copy (`make eco3-bench`) and the
+coverage of their output stage (`make eco3-output-stage-coverage`); until `bb72087` it ran release
+1.3 and 1.4's bench (`make eco2-bench`) instead. It took 16 minutes (985 s) on a clean checkout of `48c926e` with an empty HOME,
 19 minutes (1,143 s) on a clean checkout of `9e9971d` with an empty HOME and a sign-off run beside it, 21 minutes (1,282 s) on a clean checkout of `16611cc` with an empty HOME and a sign-off run beside it, and, with the grade's early check, 20 minutes (1,176 s) on a clean checkout of `c3f2352` with an empty HOME and the grade's flow beside it, and 19 minutes (1,145 s) on a clean checkout of `405289a` with an empty HOME and the grade's release run beside it. ECO 1's `--only lock,design,bench` on its patched copy is not in CI, since ECO 2's bench runs the
 same runs and more. With ECO 2's bench, CI took 14 minutes (843 s) on a clean checkout of `8177018` with an empty
 HOME and both releases' sign-off runs beside it.
 
-`make signoff` rebuilds releases 1.3 and 1.4 from a clean checkout to GDS and signs them off: the
-patched copy with ECO 2 (`make eco2-sources`), release 1.3 laid out anew at 120 MHz (`make eco2`:
+`make signoff` rebuilds releases 1.5 and 1.6 from a clean checkout to GDS and signs them off: the
+patched copy with ECO 3 (`make eco3-sources`), release 1.5 laid out anew at 120 MHz (`make eco3`:
 synthesis, floorplan, grid, placement, scan, clock tree, global route, detailed route, ECO and its
-check, final views and GDS in `build/eco2/`) and release 1.4 at 133.33 MHz (`make s133-eco2`, in
-`build/s133_eco2/`), each on 7 threads, with release 1.0's flow (8 threads, `build/flow/`) beside
+check, final views and GDS in `build/eco3/`) and release 1.6 at 133.33 MHz (`make s133-eco3`, in
+`build/s133_eco3/`), each on 7 threads, with release 1.0's flow (8 threads, `build/flow/`) beside
 them, whose final database is the start of both footprint checks. Each release is signed off with
 its own configuration and `--record`, which writes `runs/signoff.csv`, and followed by the
-project's own checks (`make eco2-checks`, `make s133-eco2-checks`: four-state, line-memory accesses,
-scan shift, idle power, clock gating, floorplan and the reset legs). Here the two flows took 62 and
-57 minutes to the GDS side by side, release 1.0's 46 minutes, and the `--record` sign-offs about 54 and 53 minutes side by side;
-a whole clean `make signoff` has not been run. `make signoff-1.0-1.2` rebuilds and signs off
+project's own checks (`make eco3-checks`, `make s133-eco3-checks`: four-state, line-memory accesses,
+scan shift, idle power, clock gating, floorplan, the reset legs and the output stage's coverage).
+Here the two flows took 60 and 59 minutes to the GDS side by side, with release 1.0's flow beside
+them, and the `--record` sign-offs about 50 minutes each side by side, followed by their own checks; a whole
+clean `make signoff` has not been run. `make signoff-1.3-1.4` rebuilds and signs off releases 1.3
+and 1.4 as `make signoff` did at `bb72087`. `make signoff-1.0-1.2` rebuilds and signs off
 releases 1.0, 1.1 and 1.2 as before: release 1.0, ECO 1 on its final database (`make eco1`) and the
 speed grade 133 (`make s133`), with a budget from the run records of about 3 h 53 min.
 `make s133-signoff` builds and signs off the grade alone once release 1.0's final database exists. `make views` writes the hand-off
@@ -347,7 +414,9 @@ views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF an
 `build/views/`, as `doc/integration.rst` describes, and `make views-readback` reads them back at a
 small top level and compares them with the block.
 
-Other targets: the stages of releases 1.3 and 1.4 (`make eco2-synth eco2-floorplan eco2-place
+Other targets: the stages of releases 1.5 and 1.6 (`make eco3-synth` ... `make eco3` and the same with
+`s133-eco3`), `make eco3-clock-latency`, `make eco3-reset-arcs`, `make eco3-domain-crossings`,
+`make eco3-views`, `make eco3-views-readback`, `make eco3-picture` and the same for `s133-eco3`; the stages of releases 1.3 and 1.4 (`make eco2-synth eco2-floorplan eco2-place
 eco2-cts eco2-grt eco2-route eco2-final eco2` and the same with `s133-eco2`), `make eco2-bench` (the
 mended bench), `make eco2-reset-arcs`, `make eco2-domain-crossings`, `make eco2-views`,
 `make eco2-views-readback`, `make eco2-picture` and the same for `s133-eco2`, `make reset-arcs` (the
