@@ -194,10 +194,40 @@ figure                     release 1.5            release 1.6
 ``cfg_clk`` to ``clk``     1.88 setup, 0.07 hold  1.49 setup, 0.13 hold
 =========================  =====================  =====================
 
+Clean rebuild and release runs
+------------------------------
+
+``make signoff`` ran in a new checkout of ``4f7c739`` (its inputs those of ``9be62ca``) with an
+empty ``build/``: releases 1.5 and 1.6 laid out side by side with release 1.0's flow (22 threads on
+15 cores), then signed off with ``--record`` and their own checks. It took 2 h 46 min (9,973 s) and
+ended with no failure.
+
+=============================  =========================  =========================
+figure                         release 1.5                release 1.6
+=============================  =========================  =========================
+time to the GDS                86 min (route 2,331 s,     83 min (route 2,614 s,
+                               ECO 2,190 s)               ECO 1,674 s)
+ECO check                      +0.317 / +0.047 ns         +0.264 / +0.052 ns
+``--record`` sign-off          SIGNOFF PASS, 31 passed    SIGNOFF PASS, 31 passed
+own checks                     all pass                   all pass
+=============================  =========================  =========================
+
+Release 1.0's flow took 67 minutes to its GDS in the same run. Routing and the ECO took 40% and 60%
+longer than in runs eco3 and s133-eco3, from the shared cores. The route stage of eco3 again ended
+with the same two antenna violations. ``runs/signoff.csv`` was rewritten with rows equal to those
+committed, and ``make eco3-picture s133-eco3-picture`` redrew both pictures byte for byte. The
+first layouts were no longer on the machine, so databases and GDS were not compared file for file.
+
+With the rows committed in ``2f961cb``, the release runs on these layouts, side by side on 6
+threads each:
+
+- release-eco3: ``signoff run signoff/sabf_eco3.toml -j 6 --release``: ``SIGNOFF PASS sabf_eco3:
+  32 passed; not applicable: rebuilt, levels`` (40 min).
+- release-s133-eco3: ``signoff run signoff/sabf_133_eco3.toml -j 6 --release``: ``SIGNOFF PASS
+  sabf_133_eco3: 32 passed; not applicable: rebuilt, levels`` (40 min).
+
 Not run or not checked
 ----------------------
 
-- ``make signoff`` was not run as one command from a clean checkout, and no clean rebuild of
-  releases 1.5 and 1.6 was made.
 - The skew aim is not met (above).
 - The stream-stop test still fails only through an RTL assertion, as for release 1.3.

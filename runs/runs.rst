@@ -590,3 +590,33 @@ stage.
      - 0 (deck, 862 rules)
      - 727,841 (cells)
      - 12-eco3-output-register.rst
+   * - rebuild-eco3
+     - 6
+     - ``make signoff`` in a new checkout of 4f7c739: eco3 and s133-eco3 rebuilt, SIGNOFF PASS with --record, own checks pass
+     - +0.317, +0.264
+     - 0.00
+     - +0.047, +0.052
+     - 0
+     - 0 (deck, 862 rules)
+     - as eco3, s133-eco3
+     - 12-eco3-output-register.rst
+   * - release-eco3
+     - 6
+     - release run of eco3 (rebuilt): SIGNOFF PASS sabf_eco3, 32 passed
+     - +0.317
+     - 0.00
+     - +0.047
+     - 0
+     - 0 (deck, main rules)
+     - as eco3
+     - 12-eco3-output-register.rst
+   * - release-s133-eco3
+     - 6
+     - release run of s133-eco3 (rebuilt): SIGNOFF PASS sabf_133_eco3, 32 passed
+     - +0.264
+     - 0.00
+     - +0.052
+     - 0
+     - 0 (deck, main rules)
+     - as s133-eco3
+     - 12-eco3-output-register.rst

@@ -64,8 +64,12 @@ outline with the settings of releases 1.3 and 1.4 (runs eco3 and s133-eco3, stag
 printed `SIGNOFF PASS sabf_eco3: 31 passed; not applicable: rebuilt, levels, record` (setup +0.317 ns
 at slow, hold +0.047 ns at fast) and `signoff run signoff/sabf_133_eco3.toml --record` printed
 `SIGNOFF PASS sabf_133_eco3: 31 passed; not applicable: rebuilt, levels, record` (+0.264 / +0.052
-ns); every own check passed on both, the reset legs included. Their `--release` runs have not
-been run yet, so releases 1.5 and 1.6 are not yet signed off.
+ns); every own check passed on both, the reset legs included. Releases 1.5 and 1.6 are **signed
+off**: with those rows committed (`2f961cb`), `signoff run signoff/sabf_eco3.toml --release` printed
+`SIGNOFF PASS sabf_eco3: 32 passed; not applicable: rebuilt, levels` and `signoff run
+signoff/sabf_133_eco3.toml --release` printed `SIGNOFF PASS sabf_133_eco3: 32 passed; not
+applicable: rebuilt, levels`. `make signoff` in a new checkout of `4f7c739` with an empty `build/`
+rebuilt both layouts, signed them off with the same figures and rows, and passed every own check.
 
 ![Release 1.5, run eco3: Metal2 blue, Metal3 red, Metal4 green, Metal5 orange](runs/eco3_routed.png)
 
@@ -255,10 +259,10 @@ Open for releases 1.3 and 1.4 (ECO 2, `runs/11-eco2-stop-and-reset.rst`):
   Releases 1.1 and 1.2 were not measured.
 
 Open for releases 1.5 and 1.6 (ECO 3, `runs/12-eco3-output-register.rst`):
-- `make signoff` (both releases with release 1.0's flow beside them) has not been run as one command
-  from a clean checkout, and no clean clone has rebuilt these layouts yet. The layouts of record
-  were made by `make eco3` and `make s133-eco3` in the working checkout, and the sign-offs by
-  `make eco3-signoff` and `make s133-eco3-signoff`.
+- The layouts of the release runs are those that `make signoff` rebuilt in a new checkout of
+  `4f7c739` (empty `build/`). The first layouts of record (working checkout at `9be62ca`) were no
+  longer on the machine, so the two were not compared file for file; their ECO checks, sign-off
+  rows (`runs/signoff.csv` unchanged) and layout pictures (byte for byte) are equal.
 - The `clk` skew aim of `doc/floorplan.rst` (0.20 ns at slow, 0.08 ns at fast) is missed: 0.279 /
   0.102 ns on release 1.5's final database, 0.350 / 0.123 ns over the registers of release 1.6 (its
   SRAMs clocked early on purpose). No attempt was made to meet it.
@@ -352,7 +356,8 @@ Known weaknesses, none of them a sign-off item:
 | tests | `make eco3-bench`: all 12 runs pass with `bench_firing_cycles` 1100, logs equal to release 1.3's but for paths and wall time; `make eco3-output-stage-coverage` (`scripts/unit_coverage.py`): 13 of 13 line and branch points of the output stage, 19 of 22 on release 1.3's RTL (fails); planted as the fault `output_register_mend_missing` in both sign-off configurations |
 | flow | `flow/eco3.mk` with the layout template of `flow/eco2.mk` and the settings folders of releases 1.3 and 1.4 |
 | layouts of record | release 1.5: run eco3 (`make eco3`, `build/eco3`), ECO check +0.317 / +0.047 ns, 60 min to the GDS on 7 threads; release 1.6: run s133-eco3 (`make s133-eco3`, `build/s133_eco3`), ECO check +0.264 / +0.052 ns, 59 min; both with the stage scripts of `9be62ca` |
-| sign-off | signoff-eco3: `signoff run signoff/sabf_eco3.toml -j 6 --record` at `9be62ca`, `SIGNOFF PASS sabf_eco3: 31 passed; not applicable: rebuilt, levels, record`; signoff-s133-eco3: `signoff run signoff/sabf_133_eco3.toml -j 6 --record`, `SIGNOFF PASS sabf_133_eco3: 31 passed; not applicable: rebuilt, levels, record`; side by side, about 50 min each; rows in `runs/signoff.csv` committed in `2f961cb`; the `--release` runs have not been run yet |
+| sign-off | signoff-eco3: `signoff run signoff/sabf_eco3.toml -j 6 --record` at `9be62ca`, `SIGNOFF PASS sabf_eco3: 31 passed; not applicable: rebuilt, levels, record`; signoff-s133-eco3: `signoff run signoff/sabf_133_eco3.toml -j 6 --record`, `SIGNOFF PASS sabf_133_eco3: 31 passed; not applicable: rebuilt, levels, record`; side by side, about 50 min each; rows in `runs/signoff.csv` committed in `2f961cb`; release-eco3 and release-s133-eco3: `signoff run signoff/sabf_eco3.toml -j 6 --release` printed `SIGNOFF PASS sabf_eco3: 32 passed; not applicable: rebuilt, levels` and `signoff run signoff/sabf_133_eco3.toml -j 6 --release` printed `SIGNOFF PASS sabf_133_eco3: 32 passed; not applicable: rebuilt, levels`, side by side, 40 min each, on the layouts that `make signoff` rebuilt in a new checkout of `4f7c739` |
+| clean rebuild | `make signoff` in a new checkout of `4f7c739` with an empty `build/`: 2 h 46 min (9,973 s) with no failure; ECO checks +0.317 / +0.047 and +0.264 / +0.052 ns, both `--record` sign-offs `SIGNOFF PASS` with 31 passed, `runs/signoff.csv` unchanged, every own check passed, layout pictures byte for byte those committed |
 | own checks | `make eco3-checks` and `make s133-eco3-checks`: four-state, line-memory accesses, scan shift (5,880 registers in 8 chains), idle power 10.3% and 9.9%, clock gating 98.6%, floorplan, reset legs (slow setup +0.628 and +0.692 ns, fast hold +0.519 and +0.491 ns), output stage coverage: all pass |
 | clock skew | `make eco3-clock-latency`, `make s133-eco3-clock-latency`: 0.279 / 0.102 ns and 0.350 / 0.123 ns (registers) at slow / fast on the final databases; aim missed (above) |
 | views | `make eco3-views-readback` and `make s133-eco3-views-readback`: 550 port checks at each corner, no difference; LEFs byte for byte release 1.0's (`doc/integration.rst`) |
@@ -389,7 +394,8 @@ checks the floorplan and scan targets. For the speed grade 133 it synthesizes th
 (`make s133-early`, about 2 minutes), so that the grade's constraints are checked at every landing.
 It also runs the bench of releases 1.5 and 1.6 on the patched copy (`make eco3-bench`) and the
 coverage of their output stage (`make eco3-output-stage-coverage`); until `bb72087` it ran release
-1.3 and 1.4's bench (`make eco2-bench`) instead. It took 16 minutes (985 s) on a clean checkout of `48c926e` with an empty HOME,
+1.3 and 1.4's bench (`make eco2-bench`) instead. With ECO 3's bench and coverage check, CI passed
+in 13 minutes (804 s) on a clean checkout of `ad1e707`. It took 16 minutes (985 s) on a clean checkout of `48c926e` with an empty HOME,
 19 minutes (1,143 s) on a clean checkout of `9e9971d` with an empty HOME and a sign-off run beside it, 21 minutes (1,282 s) on a clean checkout of `16611cc` with an empty HOME and a sign-off run beside it, and, with the grade's early check, 20 minutes (1,176 s) on a clean checkout of `c3f2352` with an empty HOME and the grade's flow beside it, and 19 minutes (1,145 s) on a clean checkout of `405289a` with an empty HOME and the grade's release run beside it. ECO 1's `--only lock,design,bench` on its patched copy is not in CI, since ECO 2's bench runs the
 same runs and more. With ECO 2's bench, CI took 14 minutes (843 s) on a clean checkout of `8177018` with an empty
 HOME and both releases' sign-off runs beside it.
@@ -404,8 +410,11 @@ its own configuration and `--record`, which writes `runs/signoff.csv`, and follo
 project's own checks (`make eco3-checks`, `make s133-eco3-checks`: four-state, line-memory accesses,
 scan shift, idle power, clock gating, floorplan, the reset legs and the output stage's coverage).
 Here the two flows took 60 and 59 minutes to the GDS side by side, with release 1.0's flow beside
-them, and the `--record` sign-offs about 50 minutes each side by side, followed by their own checks; a whole
-clean `make signoff` has not been run. `make signoff-1.3-1.4` rebuilds and signs off releases 1.3
+them, and the `--record` sign-offs about 50 minutes each side by side, followed by their own checks.
+A whole `make signoff` in a new checkout of `4f7c739` with an empty `build/` took 2 h 46 min
+(9,973 s) and ended with no failure: there the three flows, 22 threads on 15 cores, took 86, 83 and
+67 minutes (releases 1.5, 1.6 and 1.0), with detailed routing about 40% and the ECO about 60%
+longer than in runs eco3 and s133-eco3. `make signoff-1.3-1.4` rebuilds and signs off releases 1.3
 and 1.4 as `make signoff` did at `bb72087`. `make signoff-1.0-1.2` rebuilds and signs off
 releases 1.0, 1.1 and 1.2 as before: release 1.0, ECO 1 on its final database (`make eco1`) and the
 speed grade 133 (`make s133`), with a budget from the run records of about 3 h 53 min.
